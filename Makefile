@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place ci-flow early clean
+.PHONY: synth floorplan place flow ci-flow early clean
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -33,6 +33,9 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+flow:
+	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -59,11 +62,51 @@ clean:
 # Own checks
 # ----------------------------------------------------------------------------
 XCHECK_RTL ?= rtl
+FINAL_DB    = $(FLOW_RESULTS)/6_final.odb
+SCAN_DB    ?= $(FINAL_DB)
 
-.PHONY: xcheck
+.PHONY: xcheck scan-sim
 
 xcheck:
 	bash scripts/xcheck.sh --rtl $(XCHECK_RTL)
+
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(SCAN_DB)
+
+.PHONY: layout-check
+
+layout-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
+	  CRF_DB=$(FINAL_DB)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session that loads only its own corner.
+VIEWS      = $(CURDIR)/build/views/$(FLOW_VARIANT)
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+VIEW_ARGS  = CRF_VIEWS=$(VIEWS) CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
+
+.PHONY: views view-check row-check
+
+views:
+	for view in SS TT FF abstract; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$view \
+	    CRF_VIEW=$$view $(VIEW_ARGS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/crf.gds
+	cp $(FINAL_SPEF) $(VIEWS)/crf.spef
+
+view-check:
+	status=0; for view in SS TT FF; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/view_check.tcl RUN_LOG_NAME_STEM=view_check_$$view \
+	    CRF_VIEW=$$view $(VIEW_ARGS) || status=1; \
+	done; exit $$status
+
+row-check:
+	status=0; for view in SS FF; do \
+	  CRF_VIEW=$$view CRF_VIEWS=$(VIEWS) sta -no_splash -exit scripts/row_check.tcl || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Tests

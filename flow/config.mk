@@ -59,6 +59,7 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pdn_release.tcl
 
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -82,8 +83,10 @@ CRF_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT
 
 $(CRF_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_DIR)/config.mk
 $(CRF_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/floorplan.tcl \
-                                  $(FLOW_DIR)/scan_replace.tcl
+                                  $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/fastroute.tcl
 $(CRF_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/plan.tcl
 $(CRF_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/pdn_release.tcl
 $(CRF_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(CRF_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/supplies.tcl
+
+include $(FLOW_DIR)/backend.mk

@@ -179,7 +179,24 @@ proc crf_output_net {inst index} {
   return [$iterm getNet]
 }
 
-# The net that scan_in reaches, past a port buffer if there is one
+# A port buffer at the pin, from net to a new net that is returned. The
+# flow buffers ports before stitching, when scan_in has no load and scan_out
+# is tied, so the scan ports get their buffers here.
+proc crf_port_buffer {block bterm net} {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+                ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+                      [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The net that scan_in reaches, past a port buffer
 proc crf_scan_input {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -196,7 +213,10 @@ proc crf_scan_input {block name} {
       }
     }
   }
-  return $net
+  if {[llength $loads]} {
+    error "$name already drives [llength $loads] pins"
+  }
+  return [crf_port_buffer $block $bterm $net]
 }
 
 # scan_out is tied low in the RTL: the tie, found past any port buffer, gives
@@ -221,7 +241,13 @@ proc crf_scan_output {block name net} {
     }
     break
   }
-  $load connect $net
+  if {$load eq $bterm} {
+    $bterm disconnect
+    set buffered [crf_port_buffer $block $bterm $net]
+    $bterm connect $buffered
+  } else {
+    $load connect $net
+  }
   if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $tied

@@ -68,7 +68,7 @@ module crf_collector
         end
       end
     end else begin : gen_source
-      assign captured[q] = selected[q];
+      always_comb captured[q] = selected[q];
     end
 
     crf_clock_gate u_gate (

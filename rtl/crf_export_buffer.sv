@@ -50,8 +50,11 @@ module crf_export_buffer
   logic             store_push;
   logic             out_clk;
 
-  assign incoming = '{data: push_data, mask: push_mask, warp: push_warp, destination: push_reg,
-                      kind: push_kind};
+  assign incoming.data        = push_data;
+  assign incoming.mask        = push_mask;
+  assign incoming.warp        = push_warp;
+  assign incoming.destination = push_reg;
+  assign incoming.kind        = push_kind;
 
   // --------------------------------------------------------------------------
   // Control
@@ -120,7 +123,8 @@ module crf_export_buffer
   );
 
   always_ff @(posedge out_clk) begin
-    {exp_data, exp_mask, exp_warp, exp_reg, exp_kind} <= (stored != '0) ? store[read_ptr] : incoming;
+    {exp_data, exp_mask, exp_warp, exp_reg, exp_kind} <= (stored != '0) ? store[read_ptr]
+                                                                         : incoming;
   end
 
 endmodule

@@ -162,10 +162,10 @@ module crf_inst_buffer
     incoming.bank_src1 = bank_of(arrival_warp[1:0], arrival_src1[1:0], cfg_swizzle);
     incoming.bank_src2 = bank_of(arrival_warp[1:0], arrival_src2[1:0], cfg_swizzle);
     incoming.bank_dst  = bank_of(arrival_warp[1:0], arrival_dst[1:0], cfg_swizzle);
-    for (int h = 0; h < 2; h++) begin
-      incoming.active[h]  = arrival_mask[h*HALF +: HALF] != '0;
-      incoming.partial[h] = incoming.active[h] && (arrival_mask[h*HALF +: HALF] != '1);
-    end
+    incoming.active[0]  = arrival_mask[0 +: HALF] != '0;
+    incoming.active[1]  = arrival_mask[HALF +: HALF] != '0;
+    incoming.partial[0] = incoming.active[0] && (arrival_mask[0 +: HALF] != '1);
+    incoming.partial[1] = incoming.active[1] && (arrival_mask[HALF +: HALF] != '1);
     incoming.passes    = passes;
     incoming.count     = count;
     incoming.clash12   = (incoming.bank_src1 == incoming.bank_src2) && (arrival_src1 != arrival_src2);

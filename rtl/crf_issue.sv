@@ -113,7 +113,8 @@ module crf_issue
   // ==========================================================================
 
   logic [DEPTH:1]          slot_valid;
-  slot_t                   slot [1:DEPTH];
+  slot_t [DEPTH:1]         slot;
+  logic [1:0]              slot_half    [1:DEPTH];
   logic [15:0]             bypass_mask;
   logic [2:0][1:0]         held;
   logic [1:0]              busy;
@@ -126,16 +127,17 @@ module crf_issue
 
   logic [4:0]              operand_reg  [3];
   logic [1:0]              operand_bank [3];
-  logic [2:0][1:0]         need;
-  logic [2:0][4:1]         same;
-  logic [2:0][1:0][4:1]    youngest;
-  logic [2:0][1:0]         from_sram;
-  logic [2:0][1:0]         pending;
-  logic [2:0][1:0]         blocked;
-  logic [2:0][1:0]         sram;
-  logic [2:0][1:0]         write_clash;
-  logic [2:0][1:0]         take;
-  logic [2:0][1:0]         capture;
+  logic [1:0]              need         [3];
+  logic [4:1]              same         [3];
+  logic [4:1]              youngest     [3][2];
+  logic [1:0]              from_sram    [3];
+  logic [1:0]              pending      [3];
+  logic [1:0]              blocked      [3];
+  logic [1:0]              sram         [3];
+  logic [1:0]              write_clash  [3];
+  logic [1:0]              take         [3];
+  logic [1:0]              capture      [3];
+  logic                    capturing;
   logic [1:0]              bypass;
   logic [1:0]              late;
   logic                    conflict;
@@ -158,6 +160,14 @@ module crf_issue
     end
   end
 
+  // Icarus rejects a bit select that follows a member select, so the half masks of the
+  // schedule are copied out before they are indexed.
+  always_comb begin
+    for (int d = 1; d <= DEPTH; d++) begin
+      slot_half[d] = slot[d].half;
+    end
+  end
+
   // Youngest producer of each operand half
   always_comb begin
     for (int o = 0; o < 3; o++) begin
@@ -168,7 +178,7 @@ module crf_issue
       for (int h = 0; h < 2; h++) begin
         from_sram[o][h] = 1'b1;
         for (int d = 4; d >= 1; d--) begin
-          youngest[o][h][d] = from_sram[o][h] && same[o][d] && slot[d].half[h];
+          youngest[o][h][d] = from_sram[o][h] && same[o][d] && slot_half[d][h];
           from_sram[o][h]   = from_sram[o][h] && !youngest[o][h][d];
         end
       end
@@ -186,12 +196,12 @@ module crf_issue
   // Sources, reads and clashes
   always_comb begin
     for (int o = 0; o < 3; o++) begin
+      pending[o] = need[o] & ~held[o];
       for (int h = 0; h < 2; h++) begin
-        pending[o][h]     = need[o][h] && !held[o][h];
         blocked[o][h]     = pending[o][h] && youngest[o][h][4] && !((o == 2) || bypass[o]);
         sram[o][h]        = pending[o][h] && from_sram[o][h];
         write_clash[o][h] = sram[o][h] && slot_valid[1] && (slot[1].bank == operand_bank[o])
-                            && slot[1].half[h];
+                            && slot_half[1][h];
       end
     end
     for (int h = 0; h < 2; h++) begin
@@ -207,8 +217,14 @@ module crf_issue
                                           || youngest[o][h][1] || take[o][h]);
       end
     end
-    conflict  = (sram & ~take) != '0;
-    available = blocked == '0;
+    conflict  = 1'b0;
+    available = 1'b1;
+    capturing = 1'b0;
+    for (int o = 0; o < 3; o++) begin
+      conflict  = conflict || ((sram[o] & ~take[o]) != '0);
+      available = available && (blocked[o] == '0);
+      capturing = capturing || (capture[o] != '0);
+    end
   end
 
   // Awaited results
@@ -260,7 +276,7 @@ module crf_issue
                          && !(head_export && (credits == 3'(EXPORT_DEPTH)));
   assign inst_can      = head_clear && !conflict;
   assign conflict_hold = head_clear && conflict;
-  assign preread_can   = conflict_hold && head_alu && (capture != '0);
+  assign preread_can   = conflict_hold && head_alu && capturing;
 
   assign wb_can        = cand_valid && free && (held == '0) && cand_awaits && !cand_busy
                          && !cand_clash;
@@ -323,7 +339,9 @@ module crf_issue
     if (reset || inst_go) begin
       held <= '0;
     end else if (preread_go) begin
-      held <= held | capture;
+      for (int o = 0; o < 3; o++) begin
+        held[o] <= held[o] | capture[o];
+      end
     end
   end
 
@@ -385,7 +403,7 @@ module crf_issue
         write_enable[m] <= 1'b0;
       end else begin
         read_enable[m]  <= read_next[m];
-        write_enable[m] <= slot_valid[1] && (slot[1].bank == 2'(m / 2)) && slot[1].half[m % 2];
+        write_enable[m] <= slot_valid[1] && (slot[1].bank == 2'(m / 2)) && slot_half[1][m % 2];
       end
       read_row[m*ROW_W +: ROW_W] <= row_next[m];
     end
@@ -518,7 +536,9 @@ module crf_issue
   // The plan must hold through every pass, so it loads for lane operations only.
   always_ff @(posedge clk) begin
     if (rd_alu) begin
-      plan_index  <= index_next;
+      for (int t = 0; t < THREADS; t++) begin
+        plan_index[t] <= index_next[t];
+      end
       plan_active <= rd_mask;
     end
   end

@@ -27,8 +27,10 @@ module crf_lane
   logic [WIDTH:0]   sum;
   logic             less;
   logic [WIDTH-1:0] minmax;
+  logic [WIDTH-1:0] a_reversed;
   logic [WIDTH-1:0] shift_in;
   logic [WIDTH-1:0] shift_out;
+  logic [WIDTH-1:0] shift_out_reversed;
   logic [WIDTH-1:0] shifted;
 
   // --------------------------------------------------------------------------
@@ -66,9 +68,14 @@ module crf_lane
   // --------------------------------------------------------------------------
 
   // One right shifter serves all three shifts, with the operand reversed for a left shift.
-  assign shift_in  = shift_left ? {<<{a}} : a;
+  for (genvar i = 0; i < WIDTH; i++) begin : gen_reverse
+    assign a_reversed[i]         = a[WIDTH-1-i];
+    assign shift_out_reversed[i] = shift_out[WIDTH-1-i];
+  end
+
+  assign shift_in  = shift_left ? a_reversed : a;
   assign shift_out = WIDTH'($signed({shift_arith && a[WIDTH-1], shift_in}) >>> b[4:0]);
-  assign shifted   = shift_left ? {<<{shift_out}} : shift_out;
+  assign shifted   = shift_left ? shift_out_reversed : shift_out;
 
   // --------------------------------------------------------------------------
   // Result select

@@ -59,6 +59,8 @@ module crf_wb_buffer
 
   tag_t                incoming;
   tag_t                tags [WB_DEPTH];
+  tag_t                cand_tag;
+  tag_t                head_tag;
   logic [ROW_BITS-1:0] rows [WB_DEPTH];
   logic [WB_DEPTH-1:0] valid;
   logic [WB_DEPTH-1:0] issued;
@@ -80,10 +82,10 @@ module crf_wb_buffer
     incoming.warp        = wb_warp;
     incoming.destination = wb_reg;
     incoming.bank        = bank_of(wb_warp[1:0], wb_reg[1:0], cfg_swizzle);
-    for (int h = 0; h < 2; h++) begin
-      incoming.active[h]  = wb_mask[h*HALF +: HALF] != '0;
-      incoming.partial[h] = incoming.active[h] && (wb_mask[h*HALF +: HALF] != '1);
-    end
+    incoming.active[0]   = wb_mask[0 +: HALF] != '0;
+    incoming.active[1]   = wb_mask[HALF +: HALF] != '0;
+    incoming.partial[0]  = incoming.active[0] && (wb_mask[0 +: HALF] != '1);
+    incoming.partial[1]  = incoming.active[1] && (wb_mask[HALF +: HALF] != '1);
   end
 
   // --------------------------------------------------------------------------
@@ -169,16 +171,18 @@ module crf_wb_buffer
   // Candidate and head
   // --------------------------------------------------------------------------
 
+  assign cand_tag     = tags[cand];
   assign cand_valid   = valid[cand] && !issued[cand];
   assign cand_alone   = issued == '0;
   assign cand_aged    = age[cand] == 3'(AGED);
-  assign cand_warp    = tags[cand].warp;
-  assign cand_reg     = tags[cand].destination;
-  assign cand_bank    = tags[cand].bank;
-  assign cand_active  = tags[cand].active;
-  assign cand_partial = tags[cand].partial;
+  assign cand_warp    = cand_tag.warp;
+  assign cand_reg     = cand_tag.destination;
+  assign cand_bank    = cand_tag.bank;
+  assign cand_active  = cand_tag.active;
+  assign cand_partial = cand_tag.partial;
 
+  assign head_tag  = tags[head];
   assign head_data = rows[head];
-  assign head_mask = tags[head].mask;
+  assign head_mask = head_tag.mask;
 
 endmodule

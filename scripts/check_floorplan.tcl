@@ -272,14 +272,25 @@ foreach keepout $keepouts {
 set free [expr {[area $core] - [union_area $clipped]}]
 set tap_area 0.0
 set placed_area 0.0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
+  set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
   set cell [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $cell}]
+  } else {
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt_cells
+    }
   }
   set placed_area [expr {$placed_area + $cell}]
 }
@@ -287,8 +298,16 @@ set start [expr {100.0 * ($synth_area + $tap_area) / $free}]
 check utilization/start [expr {abs($start - 48.0) <= 1.0}] \
   [format "%.2f %% (synthesized %.1f um2 and taps %.1f um2 over %.1f um2), planned 48 %%" \
      $start $synth_area $tap_area $free]
-puts [format "INFO  utilization/now: %.2f %% (%.1f um2 of cells in this database)" \
+puts [format "INFO  utilization/now: %.2f %% (%.1f um2 of cells in this database, fill excluded)" \
         [expr {100.0 * $placed_area / $free}] $placed_area]
+if {$logic_cells == 0} {
+  check cells/slvt 0 "no standard cells in this database"
+} else {
+  set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+  check cells/slvt [expr {$slvt_share <= 35.0}] \
+    [format "%.2f %% SLVT (%d of %d cells, taps and fill excluded), at most 35 %%" \
+       $slvt_share $slvt_cells $logic_cells]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

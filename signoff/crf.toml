@@ -6,7 +6,7 @@ include = "signoff/crf.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/crf/base/1_synth.v"
+synth = "build/flow/results/asap7/crf/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/crf/base/6_final.odb"
 gds   = "build/flow/results/asap7/crf/base/6_final.gds"
 
