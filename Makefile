@@ -73,7 +73,11 @@ xcheck:
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $(SCAN_DB)
 
-.PHONY: layout-check
+.PHONY: layout-check clock-check
+
+clock-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
+	  CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
 
 layout-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
@@ -124,3 +128,20 @@ bench:
 test: model-test bench
 
 ci: test ci-flow early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every check runs even after a failure, and the target fails if any did.
+OWN_CHECKS = xcheck scan-sim clock-check layout-check views view-check row-check
+
+.PHONY: signoff
+
+signoff: flow
+	status=0; \
+	signoff run signoff/crf.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAIL"; status=1; }; \
+	done; \
+	exit $$status
+

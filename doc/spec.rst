@@ -218,7 +218,9 @@ clears the ring node's registers, and the core runs on. The load-store unit must
 outstanding requests of an instance whose core is reset (integration notes).
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, stitched by placement within
-one clock domain. The flops are replaced by the kit's scan flops after floorplan. Clock gates are
+one clock domain. The flops are replaced by the kit's scan flops after floorplan, and each scan
+port gets its own buffer at stitching, since the flow buffers ports while ``scan_in`` is still
+unread and ``scan_out`` tied low. Clock gates are
 the kit's ICG cells behind the wrapper ``crf_clock_gate``, with the test enable on ``scan_en``, and
 the enable of every gated group with a reset includes that reset. SRAMs, clock gates and
 synchronizers each sit behind a wrapper module.
@@ -257,6 +259,11 @@ centre, with ``clk`` in the middle. Signals route on M1 to M7, and M8 and M9 are
 power grid. The power grid has M1 and M2 rails, M5 straps (also across each SRAM's M4 supply pins),
 M6 straps outside the SRAMs and M7 straps, which are the macro's supply pins. The clock tree starts
 at the north centre, and the SRAM clock pins are joined to the register tree after it is built.
+
+Global routing reserves a quarter of the tracks on M2 to M4 for pin access among the standard
+cells, but only 15% on M5 and 5% on M6 and M7. Those layers carry long straight wires over the
+columns, and M6 is the only horizontal layer across columns B and C, so the platform's reserve of
+a quarter there left the crossing overflowed (runs record of the trial global route).
 
 9 Budgets
 =========

@@ -5,6 +5,22 @@
 # These settings restart the flow from the clock tree, not from synthesis.
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The hooks build the trunk and branches and tap the SRAMs. The builder grows
+# the trees below each branch and gate. Timing is repaired in the POST hook,
+# once the SDC has been read again with propagated clocks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 20 \
+                                -sink_clustering_max_diameter 50 -balance_levels \
+                                -repair_clock_nets \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                           BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -root_buf BUFx16f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Hold is repaired 10 ps past the SDC's own 10 ps uncertainty, because a row
@@ -28,4 +44,4 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-$(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk
+$(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl

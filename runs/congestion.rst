@@ -70,7 +70,48 @@ both ends of the crossing buses (high-half operands in OC and lane results in MG
 instruction and crossbar logic near the north strip, instead of spreading them along the columns.
 The cause is placement, not the RTL's net count.
 
-3 Next
+3 Capacity over the columns
+===========================
+
+The platform's global-route script reserves a quarter of every layer's tracks, from M2 to M7. That
+reserve serves pin access among standard cells, but over the columns M5 to M7 carry only long
+straight wires, and M6 is the only horizontal layer that crosses columns B and C. The project's
+own global-route script (``flow/fastroute.tcl``) keeps the 0.25 reserve on M2 to M4 and lowers it
+to 0.15 on M5 and 0.05 on M6 and M7. The head placement (RTL ``fd635b3``) was routed globally with
+both settings, 2 congestion iterations each.
+
+.. table:: Global route of the head placement, 2 congestion iterations
+
+   ============== ========= ========= ========= ========= ==========
+   Adjustments    M2        M4        M6        Total     WNS ps
+   ============== ========= ========= ========= ========= ==========
+   0.25 on all    6,106     6,025     8,500     20,741    -
+   own script     1,227     1,512     1,625     4,366     -66.0
+   ============== ========= ========= ========= ========= ==========
+
+The overflow left lies over the upper half of column C, along its pin edge facing region E, and in
+the north strip above columns B and C.
+
+4 Placement density
+===================
+
+Two placements were then made with the new script from the same floorplan (RTL ``fd635b3``): run 7
+with the flow's target density (0.674, the lower bound of 0.58 plus the 0.20 add-on) and run 8
+with an add-on of 0.05 (0.611), to spread the cells that gather in the north strip above the
+central columns. The lower density made the overflow worse, so the add-on stays at 0.20.
+
+.. table:: Global route after placement, own adjustments, 2 congestion iterations
+
+   ======= ======== ======= ======= ======= ======= ========= ========
+   Run     Density  M2      M4      M6      Total   WNS ps    TNS ps
+   ======= ======== ======= ======= ======= ======= ========= ========
+   7       0.674    1,000   1,585   1,041   3,629   -22.5     -398
+   8       0.611    1,820   2,193   2,102   6,127   -         -
+   ======= ======== ======= ======= ======= ======= ========= ========
+
+Run 8's timing was not read.
+
+5 Next
 ======
 
 The crossing buses must be spread over the column height before detailed routing: the collector
