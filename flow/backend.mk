@@ -44,4 +44,5 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-$(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+$(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
+                             $(FLOW_DIR)/scan_reorder.tcl

@@ -203,5 +203,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set ::clock_tree_built 1
 source $::env(CRF_SDC_FUNC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
