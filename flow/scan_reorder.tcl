@@ -65,7 +65,37 @@ namespace eval crf_scan {
   proc leaf_net {flop} {
     return [[[$flop findITerm CLK] getNet] getName]
   }
+
+  # Arrival at a flop's clock pin, or failing that at the nearest pin up
+  # the tree that has one
+  proc arrival {flop clock} {
+    variable upstream
+    set iterm [$flop findITerm CLK]
+    while {1} {
+      set time [crf_cts::clock_arrival [crf_cts::sta_pin $iterm] $clock]
+      if {$time ne ""} {
+        return $time
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "no $clock arrival at or above [$flop getName]"
+      }
+      set inst [$driver getInst]
+      set iterm NULL
+      foreach pin {A CLK} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set iterm [$inst findITerm $pin]
+          break
+        }
+      }
+      if {$iterm eq "NULL"} {
+        error "clock of [$flop getName] comes from [$inst getName], no buffer or gate"
+      }
+      incr upstream
+    }
+  }
 }
+set crf_scan::upstream 0
 
 set block [ord::get_db_block]
 set moved 0
@@ -81,10 +111,7 @@ foreach {port clock} {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk
   set arrival [dict create]
   foreach flop [lrange $flops 0 end-1] {
     set leaf [crf_scan::leaf_net $flop]
-    set time [crf_cts::clock_arrival [crf_cts::sta_pin [$flop findITerm CLK]] $clock]
-    if {$time eq ""} {
-      error "no $clock arrival at [$flop getName]"
-    }
+    set time [crf_scan::arrival $flop $clock]
     dict lappend groups $leaf $flop
     if {![dict exists $arrival $leaf] || $time > [dict get $arrival $leaf]} {
       dict set arrival $leaf $time
@@ -137,4 +164,4 @@ foreach {port clock} {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk
   puts [format "  chain %d  %-8s %5d flops, %4d leaf nets, arrivals %.1f down to %.1f ps" \
           $port $clock [llength $order] [llength $leaves] $first $last]
 }
-puts "  $moved scan inputs moved"
+puts "  $moved scan inputs moved, $crf_scan::upstream arrivals read above a pin without one"
