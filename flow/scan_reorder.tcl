@@ -97,6 +97,10 @@ namespace eval crf_scan {
 }
 set crf_scan::upstream 0
 
+# Arrivals are read from the timing graph, which the SDC just read again has
+# left out of date.
+worst_slack -max
+
 set block [ord::get_db_block]
 set moved 0
 puts "Scan chains by clock arrival"
