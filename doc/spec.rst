@@ -209,6 +209,15 @@ reset synchronizers. The modes are listed below.
    shift    10000 ps   10000 ps        ``scan_en`` = 1, ``scan_mode`` = 1
    ======== ========== =============== ============================================================
 
+The ``clk`` tree starts with a root buffer under the pin at the north centre, which drives five
+branch buffers: the clock gates of the collector and lane result registers, which launch and
+capture the one-cycle EX path, the other clock gates, and the ungated registers of the west, centre
+and east thirds of the core. Each clock gate sits at the centre of its registers, with a copy for
+each third of the core that holds many of them. The SRAM clock pins are left off the tree while it
+is built and are then tapped from it 40 ps ahead of the mean register arrival, because the SRAM
+inputs need 50 to 60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare.
+``ring_clk`` has a small tree of its own.
+
 Each reset is synchronized in its own domain by two flops and an output register, for assertion
 and release, and the output register resets the domain's logic synchronously. Valid and ready
 output registers clear on the output register's input, one cycle ahead, so that no port accepts a
