@@ -7,15 +7,15 @@
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The hooks build the trunk and branches and tap the SRAMs. The builder grows
-# the trees below each branch and gate. Timing is repaired in the POST hook,
-# once the SDC has been read again with propagated clocks.
+# The PRE hook builds the trunk, feeders and branches and adds the nets below
+# them to CTS_ARGS as -clk_nets. The builder grows the trees there, and the
+# POST hook balances them and repairs timing once the SDC has been read again
+# with propagated clocks.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 20 \
-                                -sink_clustering_max_diameter 50 -balance_levels \
-                                -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
+                                -sink_clustering_max_diameter 30 -repair_clock_nets \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                            BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                                 -root_buf BUFx16f_ASAP7_75t_L

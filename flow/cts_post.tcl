@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl: Quinebaug-CRF SRAM clock taps and timing repair
+# cts_post.tcl: Quinebaug-CRF clock balance and timing repair
 # ============================================================================
 
 namespace eval crf_cts {
@@ -7,24 +7,9 @@ namespace eval crf_cts {
   variable block [ord::get_db_block]
   variable dbu   [$block getDbUnitsPerMicron]
 
-  proc um {value} {
-    variable dbu
-    return [expr {double($value) / $dbu}]
-  }
-
   proc dbu {value} {
     variable dbu
     return [expr {round($value * $dbu)}]
-  }
-
-  proc clock_input {inst} {
-    foreach name {CLK clk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL"} {
-        return $iterm
-      }
-    }
-    error "[$inst getName] has no clock pin"
   }
 
   proc sta_pin {iterm} {
@@ -54,146 +39,157 @@ namespace eval crf_cts {
     return $latest
   }
 
-  proc driver_inst {net} {
-    set driver [$net getFirstOutput]
-    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  }
-
-  # A tree net is gated if a clock gate lies between it and the port.
-  proc gated {net} {
-    while {[set inst [driver_inst $net]] ne "NULL"} {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        return 1
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-    return 0
-  }
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clock taps
-# ----------------------------------------------------------------------------
-# Each SRAM reads from and writes to registers of the same tree. Its inputs
-# need 50 ps of hold against those flops at FF, while its setup paths have
-# over 500 ps to spare, so each SRAM is clocked sram_lead ahead of the mean
-# register arrival. The lead is half the 80 ps skew limit, so the SRAMs stay
-# inside it while the registers spread by 40 ps or less.
-set sram_lead 40.0
-set tap_cell  BUFx6f_ASAP7_75t_L
-set tap_reach 80.0
-
-estimate_parasitics -placement
-worst_slack -max
-set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] \
-                     -filter "is_clock"]
-set total 0.0
-foreach pin $register_pins {
-  set arrival [crf_cts::clock_arrival $pin clk]
-  if {$arrival eq ""} {
-    error "crf_cts: no propagated clk arrival at [get_full_name $pin]"
-  }
-  set total [expr {$total + $arrival}]
-}
-set register_mean [expr {$total / [llength $register_pins]}]
-set target [expr {$register_mean - $sram_lead}]
-puts [format "crf_cts: mean register arrival %.1f ps over %d pins, SRAM target %.1f ps" \
-        $register_mean [llength $register_pins] $target]
-
-# Candidate taps are outputs of tree buffers with no gate above them.
-set taps {}
-foreach inst [$crf_cts::block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [crf_cts::gated $net]} {
-    continue
-  }
-  set pin [crf_cts::sta_pin $output]
-  set arrival [crf_cts::clock_arrival $pin clk]
-  if {$arrival eq ""} {
-    continue
-  }
-  lassign [$output getAvgXY] found x y
-  lappend taps [list $net $pin $arrival [crf_cts::um $x] [crf_cts::um $y]]
-}
-
-# One tap buffer beside each SRAM clock pin
-set srams {}
-foreach inst [$crf_cts::block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [crf_cts::clock_input $inst]
-  if {[$clock_pin getNet] ne "NULL"} {
-    error "crf_cts: [$inst getName] clock pin is already connected"
-  }
-  lassign [$clock_pin getAvgXY] found x y
-  set x [crf_cts::um $x]
-  set y [crf_cts::um $y]
-  set name [string map {u_core.u_regfile.u_ {} .u_macro {} \\ {}} [$inst getName]]
-  set buffer [odb::dbInst_create $crf_cts::block [[ord::get_db] findMaster $tap_cell] \
-                clk_tap_$name]
-  set net [odb::dbNet_create $crf_cts::block clk_tap_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -2.0}]
-  $buffer setLocation [crf_cts::dbu [expr {$x + $side}]] [crf_cts::dbu $y]
-  $buffer setPlacementStatus PLACED
-  dict set srams $inst [dict create buffer $buffer x $x y $y offset 0.0 tap "" distance 0.0]
-}
-detailed_placement
-
-# The delay through a tap buffer and its wire is taken as 25 ps plus
-# 0.6 ps/um at first. Each later pass corrects that estimate by the delay
-# measured on the tap chosen before.
-for {set pass 1} {$pass <= 3} {incr pass} {
-  dict for {inst sram} $srams {
-    set best ""
-    foreach tap $taps {
-      lassign $tap net pin arrival x y
-      set distance [expr {abs($x - [dict get $sram x]) + abs($y - [dict get $sram y])}]
-      if {$distance > $tap_reach} {
+  # Register clock pins below a net, through buffers and gates
+  proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set estimate [expr {25.0 + 0.6 * $distance + [dict get $sram offset]}]
-      set cost [expr {abs($arrival + $estimate - $target)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $pin $distance]
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+      } elseif {[$master isSequential]} {
+        lappend found $iterm
+      } elseif {[$master isBlock]} {
+        continue
+      } else {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_below [$output getNet]]
+        }
       }
     }
-    if {$best eq ""} {
-      error "crf_cts: no clock buffer within $tap_reach um of [$inst getName]"
-    }
-    set input [[dict get $sram buffer] findITerm A]
-    $input disconnect
-    $input connect [lindex $best 1]
-    dict set srams $inst tap [lindex $best 2]
-    dict set srams $inst distance [lindex $best 3]
+    return $found
   }
 
-  estimate_parasitics -placement
-  worst_slack -max
-  set settled 1
-  dict for {inst sram} $srams {
-    set pin [crf_cts::sta_pin [crf_cts::clock_input $inst]]
-    set arrival [crf_cts::clock_arrival $pin clk]
-    set tap_arrival [crf_cts::clock_arrival [dict get $sram tap] clk]
-    dict set srams $inst offset \
-      [expr {$arrival - $tap_arrival - 25.0 - 0.6 * [dict get $sram distance]}]
-    if {abs($arrival - $target) > 10.0} {
-      set settled 0
+  proc mean_arrival {iterms clock} {
+    set total 0.0
+    foreach iterm $iterms {
+      set arrival [clock_arrival [sta_pin $iterm] $clock]
+      if {$arrival eq ""} {
+        error "crf_cts: no propagated $clock arrival at [$iterm getName /]"
+      }
+      set total [expr {$total + $arrival}]
     }
-    puts [format "crf_cts: pass %d %s from %s, arrival %.1f ps" $pass [get_full_name $pin] \
-            [get_full_name [dict get $sram tap]] $arrival]
+    return [expr {$total / [llength $iterms]}]
   }
-  if {$settled} {
-    break
+
+  # One more buffer between a head and the net that drives it
+  proc add_delay {head index cell} {
+    variable block
+    set input   [$head findITerm A]
+    set name    [$head getName]_delay_$index
+    set buffer  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    lassign [$head getLocation] x y
+    $buffer setLocation [expr {$x + [dbu [expr {0.6 * ($index + 1)}]]}] $y
+    $buffer setPlacementStatus PLACED
   }
 }
+
+# ----------------------------------------------------------------------------
+# Subtree balance
+# ----------------------------------------------------------------------------
+# The builder balanced nothing above the gates and branches. Each feeder,
+# branch buffer or SRAM tap is a head, and a head whose sinks arrive early on
+# average gets whole delay buffers in front until it comes within one buffer
+# of its target. The rest is taken up by a weaker head cell.
+#
+# Registers aim at the latest head of their clock. Each SRAM reads from and
+# writes to registers of the same tree, and its inputs need 50 ps of hold
+# against those flops at FF while its setup paths have over 500 ps to spare.
+# Its tap therefore aims sram_lead ahead, half the 80 ps skew limit, so the
+# SRAMs stay inside it while the registers spread by 40 ps or less.
+set sram_lead  40.0
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 23.0
+set head_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+foreach clock {clk ring_clk} {
+  set heads  [dict create]
+  set leads  [dict create]
+  set delays [dict create]
+  foreach inst [$crf_cts::block getInsts] {
+    set name [$inst getName]
+    if {[string match ${clock}_feed_* $name] || [string match ${clock}_branch_* $name]} {
+      dict set heads $inst [crf_cts::registers_below [[$inst getFirstOutput] getNet]]
+      dict set leads $inst 0.0
+    } elseif {[string match ${clock}_tap_* $name]} {
+      set sram [[[$inst getFirstOutput] getNet] getITerms]
+      dict set heads $inst [lsearch -all -inline -not -exact $sram [$inst getFirstOutput]]
+      dict set leads $inst $sram_lead
+    } else {
+      continue
+    }
+    dict set delays $inst 0
+  }
+  if {![dict size $heads]} {
+    error "crf_cts: no feeder or branch buffer of $clock"
+  }
+
+  set target ""
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set means [dict map {inst iterms} $heads { crf_cts::mean_arrival $iterms $clock }]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {inst mean} {
+        expr {[dict get $leads $inst] == 0.0}
+      }]]]
+    }
+    set added 0
+    dict for {inst mean} $means {
+      set aim   [expr {$target - [dict get $leads $inst]}]
+      set count [expr {max(0, int(floor(($aim - $mean) / $delay_step)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        crf_cts::add_delay $inst [dict get $delays $inst] $delay_cell
+        dict incr delays $inst
+        incr added
+      }
+      puts [format "crf_cts: pass %d %s mean %.1f ps, %d sinks, %d delay buffers" $pass \
+              [$inst getName] $mean [llength [dict get $heads $inst]] [dict get $delays $inst]]
+    }
+    puts [format "crf_cts: %s pass %d, target %.1f ps, %d delay buffers added" $clock $pass \
+            $target $added]
+    if {!$added} {
+      break
+    }
+  }
+
+  # Every head is tried in every cell, then each keeps the closest.
+  set means_by_cell [dict create]
+  foreach cell $head_cells {
+    dict for {inst iterms} $heads {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    worst_slack -max
+    dict for {inst iterms} $heads {
+      dict set means_by_cell $inst $cell [crf_cts::mean_arrival $iterms $clock]
+    }
+  }
+  dict for {inst iterms} $heads {
+    set aim  [expr {$target - [dict get $leads $inst]}]
+    set best [lindex $head_cells 0]
+    dict for {cell mean} [dict get $means_by_cell $inst] {
+      if {abs($aim - $mean) < abs($aim - [dict get $means_by_cell $inst $best])} {
+        set best $cell
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "crf_cts: %s as %s, mean %.1f ps against %.1f ps" [$inst getName] $best \
+            [dict get $means_by_cell $inst $best] $aim]
+  }
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

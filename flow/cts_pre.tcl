@@ -70,16 +70,6 @@ namespace eval crf_cts {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 
-  proc clock_input {inst} {
-    foreach name {CLK clk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL"} {
-        return $iterm
-      }
-    }
-    error "[$inst getName] has no clock pin"
-  }
-
   proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -146,18 +136,6 @@ namespace eval crf_cts {
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-# The builder puts macros on a tree of their own and balances it coarsely.
-# The pins are freed here and tapped from the register tree afterwards.
-foreach inst [$crf_cts::block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    [crf_cts::clock_input $inst] disconnect
-    puts "crf_cts: [$inst getName] clock pin freed"
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 # Placement leaves a gate near its enable logic, up to 150 um from its
@@ -198,48 +176,94 @@ foreach gate [crf_cts::find_gates *] {
   $gate setLocation [crf_cts::dbu $x] [crf_cts::dbu $y]
   puts [format "crf_cts: %s at %.1f %.1f, %d registers" [$gate getName] $x $y [llength $kept]]
 }
+
+# ----------------------------------------------------------------------------
+# Trunk, feeders and branches
+# ----------------------------------------------------------------------------
+# Each clock enters at the north centre and drives a root buffer there. The
+# root drives one region buffer in the north strip for each third of the core
+# that holds sinks. A region buffer drives a feeder of its own for every gate
+# and every SRAM in its third, and one branch buffer for the ungated
+# registers there. The builder grows trees only below the gates and the
+# branch buffers, and the POST hook evens out their arrivals.
+set sram_tops [lmap box [crf_cts::sram_boxes 2.5] { lindex $box 3 }]
+set north_y   [expr {[tcl::mathfunc::max {*}$sram_tops] + 4.0}]
+set tree_nets {}
+
+foreach clock {clk ring_clk} {
+  set port     [$crf_cts::block findBTerm $clock]
+  set port_net [$port getNet]
+  set pin_box  [$port getBBox]
+  set pin_x    [crf_cts::um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set root_x   [expr {$clock eq "clk" ? $pin_x : $pin_x + 3.0}]
+
+  set gates     [dict create]
+  set srams     [dict create]
+  set registers [dict create]
+  foreach iterm [crf_cts::loads $port_net] {
+    lassign [$iterm getAvgXY] found x y
+    set index  [expr {min(2, max(0, int(([crf_cts::um $x] - $core_left) / $third)))}]
+    set region [lindex $regions $index]
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      dict lappend gates $region $iterm
+    } elseif {[$master isBlock]} {
+      dict lappend srams $region $iterm
+    } else {
+      dict lappend registers $region $iterm
+    }
+  }
+
+  set trunk_net [crf_cts::add_buffer BUFx16f_ASAP7_75t_L ${clock}_root ${clock}_trunk $port_net \
+                   [crf_cts::loads $port_net] $root_x [expr {$north_y + 6.0}]]
+
+  set feeder 0
+  foreach region $regions {
+    set region_gates     [expr {[dict exists $gates $region] ? [dict get $gates $region] : {}}]
+    set region_srams     [expr {[dict exists $srams $region] ? [dict get $srams $region] : {}}]
+    set region_registers [expr {[dict exists $registers $region] \
+                                  ? [dict get $registers $region] : {}}]
+    set region_loads     [concat $region_gates $region_srams $region_registers]
+    if {![llength $region_loads]} {
+      continue
+    }
+    set region_x   [lindex [crf_cts::centroid $region_loads] 0]
+    set region_net [crf_cts::add_buffer BUFx16f_ASAP7_75t_L ${clock}_region_$region \
+                      ${clock}_$region $trunk_net $region_loads $region_x $north_y]
+
+    # Feeders stand in a row beside the region buffer, one wire down to each gate
+    set offset 1.5
+    foreach iterm $region_gates {
+      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_feed_$feeder ${clock}_feed_$feeder \
+        $region_net [list $iterm] [expr {$region_x + $offset}] [expr {$north_y - 2.0}]
+      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+      puts [format "crf_cts: %s_feed_%d drives %s" $clock $feeder [[$iterm getInst] getName]]
+      incr feeder
+      set offset [expr {$offset > 0 ? -$offset : 1.5 - $offset}]
+    }
+
+    # An SRAM tap is a feeder too, with a net of one sink that the builder
+    # leaves alone. The macro tree that it would build is balanced coarsely.
+    foreach iterm $region_srams {
+      set name [string map {u_core.u_regfile.u_ {} .u_macro {} \\ {}} [[$iterm getInst] getName]]
+      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_tap_$name ${clock}_tap_$name \
+        $region_net [list $iterm] [expr {$region_x + $offset}] [expr {$north_y - 2.0}]
+      set offset [expr {$offset > 0 ? -$offset : 1.5 - $offset}]
+    }
+
+    if {[llength $region_registers]} {
+      lappend tree_nets [crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_branch_$region \
+                           ${clock}_branch_$region $region_net $region_registers \
+                           $region_x [expr {$north_y + 2.0}]]
+    }
+    puts [format "crf_cts: %s region %s at %.1f, %d gates, %d SRAMs, %d registers" $clock \
+            $region $region_x [llength $region_gates] [llength $region_srams] \
+            [llength $region_registers]]
+  }
+}
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Trunk and branches
-# ----------------------------------------------------------------------------
-# clk enters at the north centre, with one root buffer below the pin. Five
-# branch buffers sit beside it. Their cell is left out of the builder's own
-# list, so the builder treats each like a gate, grows a tree below it and
-# balances the branches against each other:
-#   execute  the collector and lane result gates, which launch and capture
-#            the one-cycle EX path
-#   gates    every other gate, so that gated subtrees start early
-#   west, centre, east  the ungated registers by third of the core
-set clock_net [[$crf_cts::block findBTerm clk] getNet]
-set root_x    [expr {$core_left + 1.5 * $third}]
-set north_y   [expr {[tcl::mathfunc::max {*}[lmap box [crf_cts::sram_boxes 2.5] { lindex $box 3 }]] + 4.0}]
-set trunk_net [crf_cts::add_buffer BUFx16f_ASAP7_75t_L clk_root clk_trunk $clock_net \
-                 [crf_cts::loads $clock_net] $root_x [expr {$north_y + 6.0}]]
-
-set branches [dict create execute {} gates {} west {} centre {} east {}]
-foreach iterm [crf_cts::loads $trunk_net] {
-  set name [string map {\\ {}} [[$iterm getInst] getName]]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    if {[string match u_core.u_collector.* $name] || [string match u_core.u_execute.* $name]} {
-      dict lappend branches execute $iterm
-    } else {
-      dict lappend branches gates $iterm
-    }
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set index [expr {min(2, max(0, int(([crf_cts::um $x] - $core_left) / $third)))}]
-  dict lappend branches [lindex $regions $index] $iterm
-}
-
-set offset -8.0
-dict for {branch iterms} $branches {
-  if {![llength $iterms]} {
-    error "crf_cts: branch $branch has no sinks"
-  }
-  crf_cts::add_buffer BUFx12f_ASAP7_75t_L clk_branch_$branch clk_$branch $trunk_net $iterms \
-    [expr {$root_x + $offset}] $north_y
-  puts [format "crf_cts: branch %s, %d sinks" $branch [llength $iterms]]
-  set offset [expr {$offset + 4.0}]
-}
+# The builder would buffer the trunk and feeders again and pad every branch
+# to the slowest. It is given only the nets below the gates and branches,
+# which exist only now, so they are added to its arguments here.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [lmap net $tree_nets { $net getName }] { }]}"
