@@ -7,9 +7,9 @@
 Run record: the clock tree on crf
 ===================================
 
-Both runs start from the placement of run 7 (RTL ``fd635b3``, flow at ``d8b22d1`` before its scan
-port buffers), with timing repaired after the tree by the POST hook, the SDC read again with
-propagated clocks. Figures are at SS for setup and FF for hold, with placement parasitics.
+Run 9 starts from the placement of run 7 and run 10 from the head placement of run 5, both of RTL
+``fd635b3`` and without the scan port buffers of ``d8b22d1``. Timing is repaired after the tree by
+the POST hook, with the SDC read again and clocks propagated. Figures are at SS for setup and FF for hold, with placement parasitics.
 
 1 Stock tree (run 9)
 ====================
@@ -71,9 +71,107 @@ insertion delay comes from gated subtrees that are reached late: the branch over
 taps no earlier than the first register ran out of hold buffers (RSZ-0060 at 11,535), so the
 SRAMs must stay early.
 
-3 Open
+3 Scan order after the tree (run 11)
+====================================
+
+The first tree on the committed flow (``17bfca4``), from a new placement, stopped in hold repair:
+
+::
+
+        0 |  0 |     0 | 0 | +0.0% | -84.278 | -110424.023 | ...gen_store[0].entry[24]$_DFF_P_/SI
+    final |  0 | 11526 | 0 | +4.1% | -47.072 |   -7554.383 | ...gen_store[0].entry[24]$_DFF_P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Nearly every hold miss was on a scan input. Chains are stitched by placement before the tree
+exists, so neighbours in a chain sit on different branches and gate copies, up to 80 ps apart.
+``flow/scan_reorder.tcl`` now runs in the POST hook ahead of repair. It keeps each chain's flops,
+length and last flop, and orders the others from the latest clock arrival to the earliest, leaf
+net by leaf net. On run 10's repaired tree it moved 6,526 scan inputs in 14 s. With the scan-input
+hold buffers that were left without a load removed, hold read -23.8 ps at worst and -212 ps in
+total, where the tree without reordering had needed 3,632 hold buffers.
+
+With the reorder in the flow (``a62616c``), the same placement passed the clock-tree stage (run
+11):
+
+::
+
+   Scan chains by clock arrival
+     chain 0  clk       1064 flops,   86 leaf nets, arrivals 481.2 down to 413.1 ps
+     chain 8  ring_clk   225 flops,   24 leaf nets, arrivals 212.1 down to 203.3 ps
+     6471 scan inputs moved, 0 arrivals read above a pin without one
+   [INFO RSZ-0046] Found 2837 endpoints with hold violations.
+       final |  0 |  7066 |  0 | +2.5% |  10.002 |   0.000 | ...gen_store[1].entry[6]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 7066 hold buffers.
+
+Hold met its 10 ps repair margin everywhere. Setup ended at -26.9 ps, on scan-enable inputs of
+ring registers, which the flow times in ``func`` with ``scan_en`` free and sign-off holds at 0.
+
+4 Feeders and balancing (run 12)
+================================
+
+The tree of run 10 spent most of its insertion delay above the gates: the builder grew six levels
+over the 25 gates spread across the die and padded every other branch to match, with 13 delay
+buffers ahead of the centre branch. ``flow/cts_pre.tcl`` now gives each clock a root buffer under
+its pin and one region buffer in the north strip for each third of the core. Each region buffer
+drives one feeder for each gate, one tap for each SRAM and one branch buffer for the ungated
+registers, and the builder grows trees only below those nets (``-clk_nets``). The POST hook then
+pads early subtrees with delay buffers to the latest and aims the SRAM taps 40 ps ahead of it.
+Run 12 is the clock-tree stage alone, on the head placement of run 10, before scan reordering.
+
+.. table:: Clock tree at SS, placement parasitics
+
+   ============================= ============ ============ ==========
+   Figure                        Run 10       Run 12       Limit
+   ============================= ============ ============ ==========
+   Insertion delay, clk          478.9 ps     334.1 ps     350 ps
+   Skew, clk, SRAMs included     108.2 ps     57.5 ps      80 ps
+   Port registers from mean      37.2 ps      39.0 ps      30 ps
+   Collector to lane result      26.0 ps      20.0 ps      20 ps
+   Hold buffers                  3,632        10,387       -
+   ============================= ============ ============ ==========
+
+Timing closed after repair (SS setup +0.96 ps, FF hold +6.66 ps). One port register
+(``exp_mask[15]``) sits 39 ps from the mean, and the EX branch meets its limit only by rounding.
+The hold buffers tripled, perhaps because each head's delay chain is a path of its own, so that
+launch and capture registers share less clock path and the 5% derates cost more hold margin. This
+has not been checked.
+
+5 Feeders with the scan reorder (run 13)
+========================================
+
+Run 13 is the clock-tree stage of the committed flow at ``caea3bb`` on run 11's placement, with
+four threads. It is the tree of the routed pass (run 14).
+
+::
+
+     6597 scan inputs moved, 0 arrivals read above a pin without one
+       final |  1 |   96 | 1 | 1 | 0 | +0.0% |  0.842 | 0.0 | 0.0 | 0 | u_core.u_execute.lane_r...
+       final |  0 | 4005 | 0 | +1.4% | 10.000 | 0.000 | u_cfg.acknowledge_data[61]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 4005 hold buffers.
+   FAIL  insertion/clk: 363.9 ps at u_core.u_export_buffer.gen_store[0].entry[24]$_DFF_P_/CLK, limit 350 ps
+   FAIL  skew/clk: 88.8 ps over 8520 sinks, limit 80 ps
+   FAIL  port/clk: 40.9 ps from the mean 316.0 ps at u_core.u_export_buffer.exp_kind[0]$_DFF_P_/CLK,
+         4 of 2239 port registers over 30 ps
+   PASS  branch/execute: 19.4 ps over 1536 collector and 256 lane result registers, limit 20 ps
+
+.. table:: Clock-tree stage on run 11's placement
+
+   ============================= ============ ============
+   Figure                        Run 11       Run 13
+   ============================= ============ ============
+   Setup WNS after repair        -26.9 ps     +0.8 ps
+   Hold after repair, margin     met          met
+   Hold buffers                  7,066        4,005
+   ============================= ============ ============
+
+With both the feeders and the reorder, the hold buffers fell to 4,005 and setup closed. On this
+placement the export buffer's subtrees come out late and early, so insertion delay, skew and the
+port spread miss their limits by 14, 9 and 11 ps.
+
+6 Open
 ======
 
-Insertion delay, skew, port-register spread and the EX-branch skew miss their limits. Feeding each
-gate from the trunk through a buffer of its own, instead of the builder's tree over the gates, is
-the next change to try. Not checked here: any figure with routed parasitics.
+Insertion delay, skew and the port-register spread still miss their limits on the placement that
+was routed, and the export buffer's gated subtrees are the first place to look. Every figure here
+is at the clock-tree stage with placement parasitics. Routed figures are in the record of the
+routed pass.

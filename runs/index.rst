@@ -25,6 +25,16 @@ included. A dash means that the stage did not reach that figure.
    5     11d6296   head      3_5         +32.3      0         -14.4     -         -     20,414
    6     279bbdf   base      global      -85.3      -4,625    -         26,076    -     -
                              route trial
+   7     fd635b3   pilot     global      -22.5      -398      -         3,629     -     20,403
+                             route trial
+   8     fd635b3   pilot2    global      -          -         -         6,127     -     20,393
+                             route trial
+   9     fd635b3   pilot     4_1 (CTS    -104.7     -80,687   -197.3    -         -     -
+                             failed)
+   10    fd635b3   cts       4_cts       +1.9       0         +2.6      -         -     -
+   11    d8b22d1   base      4_cts       -26.9      -29       met       -         -     -
+   12    fd635b3   cts2      4_cts       +1.0       0         +6.7      -         -     -
+   13    d8b22d1   cts3      4_cts       +0.8       0         met       -         -     -
    ===== ========= ========= =========== ========== ========= ========= ========= ===== ==========
 
 Records:
@@ -39,3 +49,16 @@ Records:
   cells.
 - Run 6: congestion.rst, a trial global route of an earlier placement (2 congestion iterations;
   the figures are with global-route parasitics).
+- Runs 7 and 8: congestion.rst, sections 3 and 4. Both use the project's own global-route
+  adjustments. Run 7 keeps the flow's placement density and run 8 lowers it. Run 7's placement
+  also went through 30 congestion iterations outside the flow: the overflow fell to 0 in 19
+  minutes, but the detours took WNS with ideal clocks to -666 ps.
+- Runs 9 and 10: clock-tree.rst, the builder's own tree and the designed tree, each from the
+  placement of run 7 (run 10 from the head placement of run 5). Run 9 stopped when detailed
+  placement could not place 654 hold buffers. Run 10's figures are with placement parasitics.
+- Runs 11 to 13: clock-tree.rst, sections 3 to 5. Run 11 is the placement made by ``make place``
+  in a fresh clone of ``d8b22d1`` (4 threads), with the tree of run 10 and the scan reorder. Its
+  first two attempts stopped, once at RSZ-0060 in hold repair and once in the reorder itself.
+  Run 12 is the feeder tree on run 10's placement, run 13 the feeder tree with the reorder on run
+  11's placement. "met" means hold met the flow's 10 ps repair margin.
+

@@ -58,14 +58,24 @@ placed database.
 | `make synth`, `floorplan`, `place` | the flow, stage by stage, in `build/flow` |
 | `make ci-flow` | the flow through global placement and its checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make xcheck` | four-state reset check with Icarus (not in CI, see below) |
+| `make flow` | the whole flow to GDS (`build/flow`, variant `base`) |
+| `make signoff` | `make flow`, then `signoff run signoff/crf.toml` and every check below; fails if any fails |
+| `make xcheck` | four-state reset check with Icarus: no control output unknown after reset |
+| `make scan-sim` | scan shift simulation of every chain of the final netlist (Verilator) |
+| `make clock-check` | insertion delay, skew, port-register spread and EX-branch skew at SS |
+| `make layout-check` | `scripts/check_floorplan.tcl` on the final database: outline, utilization, SLVT share, pins, chains, layers |
+| `make views` | Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC, GDS and SPEF in `build/views/base` |
+| `make view-check` | each Liberty view's port timing against the macro's extracted timing, within 10 ps |
+| `make row-check` | two instances abutted, timed with the views at SS and FF across every west-east link |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog 13 and Python 3 with pytest (Debian's `python3-pytest`, which
-`.ci/run` installs). Only SIGNOFF PASS from `signoff` counts as signed off.
+Verilator 5, Icarus Verilog 13, OpenSTA (`sta`) and Python 3 with pytest (Debian's
+`python3-pytest`, which `.ci/run` installs). Only SIGNOFF PASS from `signoff` counts as signed
+off. The flow runs with 4 threads up to placement and 10 after it in the figures below, and repeats
+exactly at a fixed thread count.
 
 ## Layout of the repository
 
