@@ -82,7 +82,7 @@ namespace eval crf_cts {
     set input   [$head findITerm A]
     set name    [$head getName]_delay_$index
     set buffer  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set delayed [odb::dbNet_create $block $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $delayed

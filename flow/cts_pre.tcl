@@ -92,8 +92,13 @@ namespace eval crf_cts {
     return $found
   }
 
+  # Verilog keeps nets and instances in one name space, so a net never takes
+  # the name of its buffer.
   proc add_buffer {cell name net_name input_net iterms x y} {
     variable block
+    if {$net_name eq $name} {
+      error "crf_cts: net and buffer are both named $name"
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
@@ -234,7 +239,7 @@ foreach clock {clk ring_clk} {
     # Feeders stand in a row beside the region buffer, one wire down to each gate
     set offset 1.5
     foreach iterm $region_gates {
-      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_feed_$feeder ${clock}_feed_$feeder \
+      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_feed_$feeder ${clock}_feed_${feeder}_net \
         $region_net [list $iterm] [expr {$region_x + $offset}] [expr {$north_y - 2.0}]
       lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
       puts [format "crf_cts: %s_feed_%d drives %s" $clock $feeder [[$iterm getInst] getName]]
@@ -246,14 +251,14 @@ foreach clock {clk ring_clk} {
     # leaves alone. The macro tree that it would build is balanced coarsely.
     foreach iterm $region_srams {
       set name [string map {u_core.u_regfile.u_ {} .u_macro {} \\ {}} [[$iterm getInst] getName]]
-      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_tap_$name ${clock}_tap_$name \
+      crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_tap_$name ${clock}_tap_${name}_net \
         $region_net [list $iterm] [expr {$region_x + $offset}] [expr {$north_y - 2.0}]
       set offset [expr {$offset > 0 ? -$offset : 1.5 - $offset}]
     }
 
     if {[llength $region_registers]} {
       lappend tree_nets [crf_cts::add_buffer BUFx12f_ASAP7_75t_L ${clock}_branch_$region \
-                           ${clock}_branch_$region $region_net $region_registers \
+                           ${clock}_branch_${region}_net $region_net $region_registers \
                            $region_x [expr {$north_y + 2.0}]]
     }
     puts [format "crf_cts: %s region %s at %.1f, %d gates, %d SRAMs, %d registers" $clock \

@@ -29,6 +29,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+# A net named like an instance is illegal Verilog, and older clock-tree
+# hooks made such pairs. The copy written here renames those nets, and the
+# count is printed, since the database itself keeps the clash.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "scan_dump: $renamed nets named like an instance, renamed in the simulated netlist"
+
 write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 
 # ----------------------------------------------------------------------------
