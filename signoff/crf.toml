@@ -5,9 +5,14 @@
 include = "signoff/crf.limits.toml"
 design  = "design.json"
 
+# An earlier stage's database can be judged with -D stage=4_cts, for the
+# checks that need no routing.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/crf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/crf/base/6_final.odb"
+odb   = "build/flow/results/asap7/crf/base/$stage.odb"
 gds   = "build/flow/results/asap7/crf/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
