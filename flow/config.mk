@@ -49,6 +49,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline frozen with the RTL, as floorplan.tcl derived it for 48% starting
+# utilization from the netlist of RTL d8b22d1 (52,032 cells, 6,945.6 um2)
+export DIE_AREA            = 0 0 242.136 120.960
+export CORE_AREA           = 1.080 1.080 241.056 119.880
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl

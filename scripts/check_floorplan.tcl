@@ -616,6 +616,21 @@ set off_chain [llength [lsearch -all [dict values $scan_flops] 0]]
 check scan/coverage [expr {$off_chain == 0}] "$off_chain scan flops on no chain"
 
 # ----------------------------------------------------------------------------
+# Netlist names
+# ----------------------------------------------------------------------------
+# Verilog keeps nets and instances in one name space, so a net named like an
+# instance makes the written netlist unreadable.
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+check netlist/names [expr {[llength $clashes] == 0}] \
+  "[llength $clashes] nets named like an instance[expr {[llength $clashes] ? \
+   " (first [lindex $clashes 0])" : ""}]"
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set high_pins 0
