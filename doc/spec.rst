@@ -209,14 +209,15 @@ reset synchronizers. The modes are listed below.
    shift    10000 ps   10000 ps        ``scan_en`` = 1, ``scan_mode`` = 1
    ======== ========== =============== ============================================================
 
-The ``clk`` tree starts with a root buffer under the pin at the north centre, which drives five
-branch buffers: the clock gates of the collector and lane result registers, which launch and
-capture the one-cycle EX path, the other clock gates, and the ungated registers of the west, centre
-and east thirds of the core. Each clock gate sits at the centre of its registers, with a copy for
-each third of the core that holds many of them. The SRAM clock pins are left off the tree while it
-is built and are then tapped from it 40 ps ahead of the mean register arrival, because the SRAM
-inputs need 50 to 60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare.
-``ring_clk`` has a small tree of its own.
+Each clock tree starts with a root buffer under its pin at the north centre, which drives one
+region buffer in the north strip for each third of the core. A region buffer drives one feeder for
+each clock gate in its third, one tap for each SRAM and one branch buffer for the ungated
+registers. Each clock gate sits at the centre of its registers, with a copy for each third of the
+core that holds many of them, and the collector and lane result registers, which launch and
+capture the one-cycle EX path, hang below gates of their own. The tree builder grows the trees
+below the feeders and branches only, and early subtrees are then padded with delay buffers to the
+latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM inputs need 50 to
+60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare.
 
 Each reset is synchronized in its own domain by two flops and an output register, for assertion
 and release, and the output register resets the domain's logic synchronously. Valid and ready
@@ -227,7 +228,9 @@ clears the ring node's registers, and the core runs on. The load-store unit must
 outstanding requests of an instance whose core is reset (integration notes).
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, stitched by placement within
-one clock domain. The flops are replaced by the kit's scan flops after floorplan, and each scan
+one clock domain. Once the clock tree is built, each chain keeps its flops and its last flop and
+is reordered from the latest clock arrival to the earliest, so that shift paths need few hold
+buffers. The flops are replaced by the kit's scan flops after floorplan, and each scan
 port gets its own buffer at stitching, since the flow buffers ports while ``scan_in`` is still
 unread and ``scan_out`` tied low. Clock gates are
 the kit's ICG cells behind the wrapper ``crf_clock_gate``, with the test enable on ``scan_en``, and

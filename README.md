@@ -11,36 +11,42 @@ row.
 
 ![Placed crf, SRAM columns A to D and the standard-cell regions](runs/crf_placed.png)
 
-The design is not signed off. It has been synthesized, floorplanned and placed; clock tree,
-routing and sign-off are still to come.
+The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
+derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
+118.800 um. The flow has placed it and built the clock tree; global and detailed routing, GDS and
+the whole `signoff run` on the routed design are the open part of the first full pass.
 
 ## Targets and results
 
 The specification's targets are listed below against the figures measured so far. Each figure
-names the run that gave it (see `runs/index.rst`); "not yet" means that no run has measured it.
-Placed timing uses ideal clocks and parasitics estimated from placement, so it is an estimate of
-what routing will give, and every SRAM figure rests on the kit's typical-only SRAM view.
+names the run that gave it (see `runs/index.rst`). Figures before routing use parasitics
+estimated from placement, so they are estimates of what routing will give, and every SRAM figure
+rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +32.3 ps after detailed placement, TNS 0 | run 5 |
-| Ring clock | 10 ns | met at placement (slack above 5 ns) | run 3 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | -14.4 ps before the clock tree (SRAM write-data pins) | run 5 |
-| Cells | about 52,000, ceiling 104,000 | 51,759 standard cells and 8 SRAMs at synthesis | run 1 |
-| Lanes | 6 to 8 | 8 | run 1 and 2 |
-| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, 9c9fb51 |
-| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, 9c9fb51 |
-| Starting utilization | 48% | 47.92% as derived | run 5 |
-| Outline | rectangle about 2:1 | 242.352 x 121.230 um (29,380 um2) | run 5 |
-| Routing layers | M1 to M7 | M2 to M7 set; global route overflows (26,076 after 2 iterations) | run 6 |
-| SLVT share | at most 35% of cells | 10.97% of 54,364 placed cells | run 5 |
-| Clock insertion delay and skew | 350 ps and 80 ps at SS | not yet (no clock tree) | |
-| Port registers from the mean arrival | within 30 ps | not yet | |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | not yet (a trial estimate read 1.5 to 1.6%) | |
-| Liberty views against extracted timing | within 10 ps | not yet | |
-| Two-instance row at SS and FF | setup and hold met | not yet | |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | CI, 9c9fb51 |
-| Coverage | 90% of lines and branches | 100% of 512 lines, 100% of 197 branches | `signoff --only coverage`, 11d6296 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +0.8 ps after the clock tree and repair, placement parasitics | run 13 |
+| Ring clock | 10 ns | met after the clock tree | run 13 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | met with the flow's 10 ps margin after 4,005 hold buffers | run 13 |
+| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
+| Lanes | 6 to 8 | 8 | runs 1 and 2 |
+| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
+| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
+| Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
+| Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
+| Routing layers | M1 to M7 | M2 to M7; global-route overflow 3,629 after 2 iterations and 0 after 30 (run 7's placement) | run 7 |
+| SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
+| Clock insertion delay | 350 ps at SS | 363.9 ps (334.1 ps on run 10's placement) | runs 13 and 12 |
+| Clock skew, SRAMs included | 80 ps at SS | 88.8 ps (57.5 ps on run 10's placement) | runs 13 and 12 |
+| Port registers from the mean arrival | within 30 ps | 40.9 ps, 4 of 2,239 registers over | run 13 |
+| Collector to lane result skew | under 20 ps | 19.4 ps | run 13 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | not yet on the routed design | |
+| Liberty views against extracted timing | within 10 ps | inputs within 0.2 ps; earliest clock-to-output 11 to 25 ps off, latest on `exp` 18 to 24 ps off (placement parasitics) | run 13 |
+| Two-instance row at SS and FF | setup and hold met | met: worst hold 171.3 ps at SS and 78.6 ps at FF on `pass` (placement parasitics) | run 13 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops | run 13 |
+| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck`, `d8b22d1` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | CI at `bf69436` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | CI at `bf69436` |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not yet | |
 
 ## Test command
@@ -85,27 +91,41 @@ exactly at a fixed thread count.
 | `tb/` | the self-checking testbench |
 | `model/` | Python functional and issue-timing models |
 | `tests/` | pytest tests of the models, `tests/cases/` with generated and typed test inputs, `tests/xcheck/` |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS configuration and the project's floorplan, pin, power-grid, scan and report hooks |
-| `scripts/` | the project's own checks |
+| `constraints/` | SDC by mode (`func`, `shift`), and the SDC from which the Liberty views are written |
+| `flow/` | ORFS configuration by stage and the project's floorplan, pin, power-grid, scan, clock-tree, global-route and report hooks |
+| `scripts/` | the project's own checks, the views and the layout picture |
 | `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The clock tree, routing, GDS, the hand-off views and a whole `signoff run` have not been made,
-  so nothing is signed off and RTL freeze has not been declared.
-- Global routing of the first placement overflows over the central SRAM columns, because the
-  placer gathers the nets that cross them into a 20 um band (`runs/congestion.rst`). The crossing
-  buses must be spread along the columns before detailed routing.
-- The four-state reset check cannot run, because Icarus Verilog 13 does not compile some of the
-  RTL's SystemVerilog forms. It stands in `signoff/pending` under `xcheck`.
+- The first full pass (run 14) had not finished detailed routing at the time of this record, so
+  the GDS, the routed figures and a whole `signoff run` of the routed design are still to come.
+  `make signoff` runs all of it from a clean checkout.
+- The clock-tree hooks of `caea3bb` gave some feeder, tap, branch and delay nets the names of
+  their buffers, which Verilog does not allow. Run 14's database keeps the clash, so `signoff`'s
+  equivalence, RTL, structure, crossing and gate-level checks could not read its netlist (listed
+  in `signoff/pending`). The hooks are fixed and `make layout-check` now fails on such a clash.
+- On the placement that is being routed, clock insertion delay (363.9 ps), skew (88.8 ps) and the
+  port-register spread (40.9 ps) miss their limits (`runs/clock-tree.rst`).
+- The Liberty views miss the 10 ps check on clock-to-output arcs: `write_timing_model` writes one
+  value for each arc, which lies 11 to 25 ps above the earliest arrival at the port, so a top
+  would read hold optimistically from them.
+- Global routing needs the full 30 congestion iterations over the hot spot at column C's pin edge
+  and the north strip above the central columns, and the detours cost timing
+  (`runs/congestion.rst`). Spreading the crossing buses over the column height is the next
+  floorplan change.
 - Two mutants of the default draw survive: bit 20 of the discarded-writeback counter, which a
   short run cannot reach, and the load enable of the last-written register, which changes nothing
   at the ports.
-- CI took 37 and 46 minutes on a clean checkout, over its 20-minute aim, because timing- and
-  routability-driven global placement alone takes 21.
+- CI took 34 minutes on a clean checkout, over its 20-minute aim, because timing- and
+  routability-driven global placement alone takes about 20.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
+- The four-state check runs on the RTL. On a Yosys netlist the ring domain's request flop stays
+  unknown until the ring reset takes effect, about 20 ns after the core reset in that testbench,
+  and X-pessimism spreads it. In hardware the core's armed flag discards such a request.
+- ORFS reruns a stage when an input's date is newer, not when its content changed, so a fresh
+  checkout rebuilds from synthesis.
