@@ -56,12 +56,6 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester drives the resets"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request", "u_cfg.acknowledge"]
 reason = "four-phase request and acknowledge of the configuration handshake"
