@@ -9,7 +9,7 @@ and shift operations, and merges the results back into thread order. A 512-bit e
 return path and a register ring pass through from west to east, so that four instances abut in a
 row.
 
-![Placed crf, SRAM columns A to D and the standard-cell regions](runs/crf_placed.png)
+![crf after the clock tree (run 13): SRAM columns A to D and the standard-cell regions](runs/crf_cts.png)
 
 The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
