@@ -40,6 +40,11 @@ the west registers of the next within their budgets. The macro's insertion delay
 its registers is at most 350 ps at SS, and its port registers lie within 30 ps of the mean
 arrival. The Liberty views give the arrival as port timing.
 
+Each clock-to-output arc of a Liberty view carries one value, the latest launch, because
+``write_timing_model`` writes no separate earliest one. The earliest arrival at an output lies up
+to 25 ps below it in the checks so far (runs record of the first full pass), so hold at the
+receiving side must be judged with that margin or by flat timing of the row.
+
 ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz. In scan shift both clocks run at
 100 MHz with ``scan_en`` and ``scan_mode`` high.
 
