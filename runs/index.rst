@@ -35,6 +35,9 @@ included. A dash means that the stage did not reach that figure.
    11    d8b22d1   base      4_cts       -26.9      -29       met       -         -     -
    12    fd635b3   cts2      4_cts       +1.0       0         +6.7      -         -     -
    13    d8b22d1   cts3      4_cts       +0.8       0         met       -         -     -
+   14    d8b22d1   base      5_1 global  -          -         -         0         -     -
+                             route, in
+                             progress
    ===== ========= ========= =========== ========== ========= ========= ========= ===== ==========
 
 Records:
@@ -61,4 +64,8 @@ Records:
   first two attempts stopped, once at RSZ-0060 in hold repair and once in the reorder itself.
   Run 12 is the feeder tree on run 10's placement, run 13 the feeder tree with the reorder on run
   11's placement. "met" means hold met the flow's 10 ps repair margin.
+- Run 14: first-pass.rst, ``make signoff`` in a fresh clone from run 13's clock-tree stage. Its
+  global route ended with no overflow after 30 congestion iterations (31 minutes). Repair after
+  global routing, detailed routing and sign-off had not finished when this table was last
+  written.
 

@@ -34,7 +34,7 @@ rests on the kit's typical-only SRAM view.
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; global-route overflow 3,629 after 2 iterations and 0 after 30 (run 7's placement) | run 7 |
+| Routing layers | M1 to M7 | M2 to M7; global-route overflow 0 after 30 congestion iterations (31 minutes) | run 14 |
 | SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
 | Clock insertion delay | 350 ps at SS | 363.9 ps (334.1 ps on run 10's placement) | runs 13 and 12 |
 | Clock skew, SRAMs included | 80 ps at SS | 88.8 ps (57.5 ps on run 10's placement) | runs 13 and 12 |
