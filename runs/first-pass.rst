@@ -26,6 +26,22 @@ in 31 minutes:
    Total          3225754       1799825           55.80%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:31:26
 
+Repair after global routing then crawled. ``repair_design`` with global-route parasitics had
+looked at 38,000 of about 62,000 nets after 20 minutes, at about 100 nets a minute by then, with
+568 buffers inserted:
+
+::
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       37000 |     +0.6% |      26 |     409 |           192 |     25317
+       38000 |     +0.8% |      72 |     568 |           252 |     24317
+
+The machine was not loaded (load average 4.5 on 15 cores), so the stage itself is slow on the
+detoured nets. At that rate it would not end within the session, so detailed routing was not
+reached. Skipping the repair at global route (``SKIP_INCREMENTAL_REPAIR``) and repairing after
+detailed routing instead, or fewer congestion iterations with a floorplan that needs fewer
+detours, are the options for the next pass.
+
 2 Checks on the clock-tree database
 ===================================
 

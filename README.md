@@ -13,8 +13,8 @@ row.
 
 The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
-118.800 um. The flow has placed it and built the clock tree; global and detailed routing, GDS and
-the whole `signoff run` on the routed design are the open part of the first full pass.
+118.800 um. The flow has placed it, built the clock tree and routed it globally; detailed routing, GDS
+and the whole `signoff run` on the routed design are the open part of the first full pass.
 
 ## Targets and results
 
@@ -100,9 +100,10 @@ exactly at a fixed thread count.
 
 ## Open items
 
-- The first full pass (run 14) had not finished detailed routing at the time of this record, so
-  the GDS, the routed figures and a whole `signoff run` of the routed design are still to come.
-  `make signoff` runs all of it from a clean checkout.
+- The first full pass (run 14) routed globally with no overflow, but the repair that follows
+  global routing ran at about 100 nets a minute and did not end within the session, so detailed
+  routing, the GDS, the routed figures and a whole `signoff run` of the routed design are still
+  to come (`runs/first-pass.rst`). `make signoff` runs all of it from a clean checkout.
 - The clock-tree hooks of `caea3bb` gave some feeder, tap, branch and delay nets the names of
   their buffers, which Verilog does not allow. Run 14's database keeps the clash, so `signoff`'s
   equivalence, RTL, structure, crossing and gate-level checks could not read its netlist (listed
