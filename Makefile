@@ -25,23 +25,35 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
+# A fresh checkout dates every source after the kept results, so the stage
+# manifests decide what ORFS reruns. Manifests are saved after a failed run
+# too, because save records only the stages that make finds up to date.
+STAMPS = $(PYTHON) $(CURDIR)/scripts/stage_stamps.py --flow-home $(FLOW_HOME) \
+           --config $(CURDIR)/flow/config.mk --work $(FLOW_WORK) --variant $(FLOW_VARIANT)
+
+define STAMPED_ORFS
+$(STAMPS) restore
+$(ORFS) $(1) || { $(STAMPS) save; exit 1; }
+$(STAMPS) save
+endef
+
 synth:
-	$(ORFS) synth
+	$(call STAMPED_ORFS,synth)
 
 floorplan:
-	$(ORFS) floorplan
+	$(call STAMPED_ORFS,floorplan)
 
 place:
-	$(ORFS) place
+	$(call STAMPED_ORFS,place)
 
 flow:
-	$(ORFS) finish
+	$(call STAMPED_ORFS,finish)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 ci-flow:
-	$(ORFS) 3_3_place_gp
+	$(call STAMPED_ORFS,3_3_place_gp)
 	rm -rf $(FLOW_REPORTS)/ci
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_reports.tcl RUN_LOG_NAME_STEM=ci_reports_func \
 	  CRF_MODE=func CRF_DB=$(PLACED_DB)
@@ -52,7 +64,7 @@ ci-flow:
 	  CRF_DB=$(PLACED_DB)
 
 early:
-	$(ORFS) 3_3_place_gp
+	$(call STAMPED_ORFS,3_3_place_gp)
 	signoff run signoff/crf.toml --early $(PLACED_DB)
 
 clean:

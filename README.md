@@ -128,5 +128,9 @@ exactly at a fixed thread count.
 - The four-state check runs on the RTL. On a Yosys netlist the ring domain's request flop stays
   unknown until the ring reset takes effect, about 20 ns after the core reset in that testbench,
   and X-pessimism spreads it. In hardware the core's armed flag discards such a request.
-- ORFS reruns a stage when an input's date is newer, not when its content changed, so a fresh
-  checkout rebuilds from synthesis.
+- The flow targets now keep a SHA-256 manifest of each stage's inputs
+  (`scripts/stage_stamps.py`) and date a kept result up to date when its inputs are unchanged, so
+  a fresh checkout does not rebuild from synthesis. It was shown on a scratch copy with stand-in
+  results and by CI, not yet on a kept full build. Results that have no manifest stop the flow
+  until they are removed. Command-line settings such as `DONT_USE_CELLS` and ORFS's own scripts
+  are not among the hashed inputs.
