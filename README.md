@@ -131,6 +131,6 @@ exactly at a fixed thread count.
 - The flow targets now keep a SHA-256 manifest of each stage's inputs
   (`scripts/stage_stamps.py`) and date a kept result up to date when its inputs are unchanged, so
   a fresh checkout does not rebuild from synthesis. It was shown on a scratch copy with stand-in
-  results and by CI, not yet on a kept full build. Results that have no manifest stop the flow
+  results, and CI runs it on a clean build, but it has not yet met a kept full build. Results that have no manifest stop the flow
   until they are removed. Command-line settings such as `DONT_USE_CELLS` and ORFS's own scripts
   are not among the hashed inputs.
