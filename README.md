@@ -120,8 +120,8 @@ exactly at a fixed thread count.
 - Two mutants of the default draw survive: bit 20 of the discarded-writeback counter, which a
   short run cannot reach, and the load enable of the last-written register, which changes nothing
   at the ports.
-- CI took 34 minutes on a clean checkout, over its 20-minute aim, because timing- and
-  routability-driven global placement alone takes about 20.
+- CI took 27 to 34 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`), over its
+  20-minute aim, because timing- and routability-driven global placement alone takes 16 to 20.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
