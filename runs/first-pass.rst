@@ -37,8 +37,18 @@ looked at 38,000 of about 62,000 nets after 20 minutes, at about 100 nets a minu
        38000 |     +0.8% |      72 |     568 |           252 |     24317
 
 The machine was not loaded (load average 4.5 on 15 cores), so the stage itself is slow on the
-detoured nets. At that rate it would not end within the session, so detailed routing was not
-reached. Skipping the repair at global route (``SKIP_INCREMENTAL_REPAIR``) and repairing after
+detoured nets. It sped up later and ended after about 50 minutes, with 1,157 buffers inserted in
+553 nets and 183 cells resized for slew and capacitance:
+
+::
+
+   [INFO RSZ-0034] Found 553 slew violations.
+   [INFO RSZ-0036] Found 7 capacitance violations.
+   [INFO RSZ-0039] Resized 183 instances.
+   [INFO RSZ-0038] Inserted 1157 buffers in 553 nets.
+
+The incremental global route after it had run for over 20 minutes when the session ended, so
+timing repair after global routing and detailed routing were not reached. Skipping the repair at global route (``SKIP_INCREMENTAL_REPAIR``) and repairing after
 detailed routing instead, or fewer congestion iterations with a floorplan that needs fewer
 detours, are the options for the next pass.
 

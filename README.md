@@ -101,7 +101,8 @@ exactly at a fixed thread count.
 ## Open items
 
 - The first full pass (run 14) routed globally with no overflow, but the repair that follows
-  global routing ran at about 100 nets a minute and did not end within the session, so detailed
+  global routing took about 50 minutes and its incremental global route did not end within the
+  session, so detailed
   routing, the GDS, the routed figures and a whole `signoff run` of the routed design are still
   to come (`runs/first-pass.rst`). `make signoff` runs all of it from a clean checkout.
 - The clock-tree hooks of `caea3bb` gave some feeder, tap, branch and delay nets the names of
