@@ -26,7 +26,10 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16
 # Hold is repaired 10 ps past the SDC's own 10 ps uncertainty, because a row
 # of abutted instances timed flat reads hold a few ps worse than one alone.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Setup is repaired with 10 ps in hand, because legalizing the hold buffers
+# after the tree moves cells by up to 20 um and took 3 ps back at SS.
+export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Global route

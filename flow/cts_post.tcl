@@ -92,6 +92,26 @@ namespace eval crf_cts {
     $buffer setLocation [expr {$x + [dbu [expr {0.6 * ($index + 1)}]]}] $y
     $buffer setPlacementStatus PLACED
   }
+
+  # Take out the delay buffer next to a head
+  proc remove_delay {head} {
+    set input  [$head findITerm A]
+    set net    [$input getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match [$head getName]_delay_* [$buffer getName]]} {
+      error "crf_cts: no delay buffer in front of [$head getName]"
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -100,11 +120,13 @@ namespace eval crf_cts {
 # The builder balanced nothing above the gates and branches. Each feeder,
 # branch buffer or SRAM tap is a head, and a head whose sinks arrive early on
 # average gets whole delay buffers in front until it comes within one buffer
-# of its target. The rest is taken up by a weaker head cell.
+# of its target, or loses them when it is late. The rest is taken up by a
+# weaker head cell.
 #
-# Registers aim at the latest head of their clock. Each SRAM reads from and
-# writes to registers of the same tree, and its inputs need 50 ps of hold
-# against those flops at FF while its setup paths have over 500 ps to spare.
+# Registers aim at the latest register head of their clock. Each SRAM reads
+# from and writes to registers of the same tree, and its inputs need 50 ps of
+# hold against those flops at FF while its setup paths have over 500 ps to
+# spare.
 # Its tap therefore aims sram_lead ahead, half the 80 ps skew limit, so the
 # SRAMs stay inside it while the registers spread by 40 ps or less.
 set sram_lead  40.0
@@ -135,31 +157,47 @@ foreach clock {clk ring_clk} {
     error "crf_cts: no feeder or branch buffer of $clock"
   }
 
-  set target ""
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     worst_slack -max
     set means [dict map {inst iterms} $heads { crf_cts::mean_arrival $iterms $clock }]
-    if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {inst mean} {
-        expr {[dict get $leads $inst] == 0.0}
-      }]]]
+
+    # A delay buffer loads the region net less than the head it stands in
+    # front of, so every head gets earlier after a pass. The target is the
+    # latest register head that has no delay buffer, taken again each pass,
+    # and a head that is then late loses buffers.
+    set free [dict filter $means script {inst mean} {
+      expr {[dict get $leads $inst] == 0.0 && [dict get $delays $inst] == 0}
+    }]
+    if {![dict size $free]} {
+      set free [dict filter $means script {inst mean} { expr {[dict get $leads $inst] == 0.0} }]
     }
-    set added 0
+    set target [tcl::mathfunc::max {*}[dict values $free]]
+
+    set changed 0
     dict for {inst mean} $means {
-      set aim   [expr {$target - [dict get $leads $inst]}]
-      set count [expr {max(0, int(floor(($aim - $mean) / $delay_step)))}]
-      for {set step 0} {$step < $count} {incr step} {
-        crf_cts::add_delay $inst [dict get $delays $inst] $delay_cell
-        dict incr delays $inst
-        incr added
+      set aim [expr {$target - [dict get $leads $inst]}]
+      if {$mean > $aim && [dict get $delays $inst] > 0} {
+        set count [expr {min([dict get $delays $inst], int(ceil(($mean - $aim) / $delay_step)))}]
+        for {set step 0} {$step < $count} {incr step} {
+          crf_cts::remove_delay $inst
+          dict incr delays $inst -1
+          incr changed
+        }
+      } else {
+        set count [expr {max(0, int(floor(($aim - $mean) / $delay_step)))}]
+        for {set step 0} {$step < $count} {incr step} {
+          crf_cts::add_delay $inst [dict get $delays $inst] $delay_cell
+          dict incr delays $inst
+          incr changed
+        }
       }
       puts [format "crf_cts: pass %d %s mean %.1f ps, %d sinks, %d delay buffers" $pass \
               [$inst getName] $mean [llength [dict get $heads $inst]] [dict get $delays $inst]]
     }
-    puts [format "crf_cts: %s pass %d, target %.1f ps, %d delay buffers added" $clock $pass \
-            $target $added]
-    if {!$added} {
+    puts [format "crf_cts: %s pass %d, target %.1f ps, %d delay buffers added or removed" \
+            $clock $pass $target $changed]
+    if {!$changed} {
       break
     }
   }
@@ -201,5 +239,6 @@ source $::env(CRF_SDC_FUNC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement

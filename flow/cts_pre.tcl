@@ -30,34 +30,6 @@ namespace eval crf_cts {
     return $boxes
   }
 
-  # A point inside an SRAM or its halo moves to the nearest point on an
-  # edge that lies in no other SRAM, since columns B and C abut.
-  proc clear_of_srams {x y} {
-    set boxes [sram_boxes 2.5]
-    set candidates [list [list 0.0 $x $y]]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      foreach point [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
-        lassign $point px py
-        lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $px $py]
-      }
-    }
-    foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate distance px py
-      set free 1
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {$px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
-          set free 0
-        }
-      }
-      if {$free} {
-        return [list $px $py]
-      }
-    }
-    error "no free point near $x $y"
-  }
-
   proc centroid {iterms} {
     set sum_x 0.0
     set sum_y 0.0
@@ -68,6 +40,23 @@ namespace eval crf_cts {
     }
     set count [llength $iterms]
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # Location of the sink closest to the centroid, which is a legal site
+  # clear of the SRAMs
+  proc nearest_sink {iterms} {
+    lassign [centroid $iterms] cx cy
+    set best ""
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set x [um $x]
+      set y [um $y]
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    return [lrange $best 1 2]
   }
 
   proc loads {net} {
@@ -144,42 +133,84 @@ set_wire_rc -clock -layer M5
 # Clock gates
 # ----------------------------------------------------------------------------
 # Placement leaves a gate near its enable logic, up to 150 um from its
-# registers. Every gate is sized up, split into one copy for each third of
-# the core that holds at least min_share of its registers, and moved to the
-# centre of them. A single export or writeback gate would otherwise drive
-# a tree across the whole south edge, about 100 ps slower than the others.
-set core       [$crf_cts::block getCoreArea]
-set core_left  [crf_cts::um [$core xMin]]
-set core_width [crf_cts::um [expr {[$core xMax] - [$core xMin]}]]
-set third      [expr {$core_width / 3.0}]
-set regions    {west centre east}
-set gate_cell  [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-set min_share  64
+# registers, and scatters a few of them far from the rest. A gate's
+# registers are sorted into 40 um tiles. A tile with at least min_share of
+# them forms a group, a smaller tile joins the nearest group within reach,
+# and one with no group in reach forms a group of its own. Every group gets
+# a copy of the gate at its register nearest the centroid, and the largest
+# keeps the original. A single gate would otherwise drive one tree across
+# the south edge, and a stray register would hang on a long wire of it.
+#
+# Columns B and C leave only a strip of rows below them, which the export
+# and writeback registers fill. The tiles split that strip at the middle of
+# the two columns, so each half is driven from its own end.
+set core        [$crf_cts::block getCoreArea]
+set core_left   [crf_cts::um [$core xMin]]
+set core_bottom [crf_cts::um [$core yMin]]
+set core_width  [crf_cts::um [expr {[$core xMax] - [$core xMin]}]]
+set third       [expr {$core_width / 3.0}]
+set regions     {west centre east}
+set gate_cell   [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set tile        40.0
+set min_share   64
+set reach       25.0
 
 foreach gate [crf_cts::find_gates *] {
   $gate swapMaster $gate_cell
-  set by_region [dict create]
+
+  set tiles [dict create]
   foreach iterm [crf_cts::loads [[$gate findITerm GCLK] getNet]] {
     lassign [$iterm getAvgXY] found x y
-    set index [expr {min(2, max(0, int(([crf_cts::um $x] - $core_left) / $third)))}]
-    dict lappend by_region [lindex $regions $index] $iterm
+    set column [expr {int(([crf_cts::um $x] - $core_left) / $tile)}]
+    set row    [expr {int(([crf_cts::um $y] - $core_bottom) / $tile)}]
+    dict lappend tiles x${column}y${row} $iterm
   }
-  set counts  [dict map {region iterms} $by_region { llength $iterms }]
-  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-  set kept    {}
-  dict for {region iterms} $by_region {
-    if {$region eq $largest || [llength $iterms] < $min_share} {
-      lappend kept {*}$iterms
+
+  set groups [dict create]
+  dict for {name iterms} $tiles {
+    if {[llength $iterms] >= $min_share} {
+      dict set groups $name $iterms
+    }
+  }
+  set centres [dict map {name iterms} $groups { crf_cts::centroid $iterms }]
+  set by_size [lsort -integer -decreasing -index 0 \
+                 [dict values [dict map {name iterms} $tiles { list [llength $iterms] $name }]]]
+  foreach entry $by_size {
+    set name [lindex $entry 1]
+    if {[dict exists $groups $name]} {
       continue
     }
-    set copy [crf_cts::clone_gate $gate $region $iterms]
-    lassign [crf_cts::clear_of_srams {*}[crf_cts::centroid $iterms]] x y
-    $copy setLocation [crf_cts::dbu $x] [crf_cts::dbu $y]
-    puts [format "crf_cts: %s at %.1f %.1f, %d registers" [$copy getName] $x $y [llength $iterms]]
+    set iterms [dict get $tiles $name]
+    lassign [crf_cts::centroid $iterms] x y
+    set nearest ""
+    set distance $reach
+    dict for {group centre} $centres {
+      lassign $centre gx gy
+      set length [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$length <= $distance} {
+        set nearest  $group
+        set distance $length
+      }
+    }
+    if {$nearest eq ""} {
+      dict set groups $name $iterms
+    } else {
+      dict lappend groups $nearest {*}$iterms
+    }
   }
-  lassign [crf_cts::clear_of_srams {*}[crf_cts::centroid $kept]] x y
-  $gate setLocation [crf_cts::dbu $x] [crf_cts::dbu $y]
-  puts [format "crf_cts: %s at %.1f %.1f, %d registers" [$gate getName] $x $y [llength $kept]]
+
+  set largest ""
+  dict for {name iterms} $groups {
+    if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
+      set largest $name
+    }
+  }
+  dict for {name iterms} $groups {
+    set inst [expr {$name eq $largest ? $gate : [crf_cts::clone_gate $gate $name $iterms]}]
+    lassign [crf_cts::nearest_sink $iterms] x y
+    $inst setLocation [crf_cts::dbu $x] [crf_cts::dbu $y]
+    puts [format "crf_cts: %s at %.1f %.1f, %d registers" [$inst getName] $x $y [llength $iterms]]
+  }
 }
 
 # ----------------------------------------------------------------------------

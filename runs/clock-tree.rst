@@ -164,14 +164,62 @@ four threads. It is the tree of the routed pass (run 14).
    Hold buffers                  7,066        4,005
    ============================= ============ ============
 
-With both the feeders and the reorder, the hold buffers fell to 4,005 and setup closed. On this
+With both the feeders and the reorder, the hold buffers fell to 4,005, and the repair's own log
+ended with setup closed. Read again one corner a session, as sign-off reads it, the same database
+gave -45.6 ps of setup at SS on 225 endpoints and -12.0 ps of hold at FF on 264. On this
 placement the export buffer's subtrees come out late and early, so insertion delay, skew and the
 port spread miss their limits by 14, 9 and 11 ps.
 
-6 Open
+6 Gate groups by tile (run 15)
+==============================
+
+Three faults in run 13's tree were found. The centre copies of the export store gates were all
+put at one point in the packed rows under columns B and C, and legalization moved them about 50 um
+from their registers. Seven registers of such a copy lay far north of its other 76. The balance
+target was fixed on the first pass, although each delay buffer loads the region net less than the
+head it replaces, so heads without delay buffers came out 12 to 36 ps early.
+
+``flow/cts_pre.tcl`` now sorts each gate's registers into 40 um tiles. A tile of at least 64
+registers forms a group, a smaller one joins the nearest group within 25 um or gets a gate copy of
+its own, and each copy stands on the register nearest its group's centre (113 groups, against 33).
+The rows under columns B and C split at the middle. ``flow/cts_post.tcl`` takes the balance
+target again on every pass, from the latest head without a delay buffer, and takes delay buffers
+back from a head that has come out late. Setup is repaired with 10 ps in hand
+(``SETUP_SLACK_MARGIN``), because legalizing the hold buffers took 3 ps back at SS.
+
+Run 15 is the clock-tree stage on run 11's placement, 4 threads, timed one corner a session with
+placement parasitics:
+
+::
+
+   PASS  insertion/clk: 324.1 ps at u_core.u_issue.operand_select[37]$_DFF_P_/CLK, limit 350 ps
+   PASS  skew/clk: 55.5 ps over 8520 sinks, limit 80 ps
+   PASS  port/clk: 17.2 ps from the mean 307.2 ps, 0 of 2241 port registers over 30 ps
+   FAIL  branch/execute: 20.5 ps over 1536 collector and 256 lane result registers, limit 20 ps
+
+.. table:: Clock-tree stage on run 11's placement, one corner a session
+
+   ============================= ============ ============
+   Figure                        Run 13       Run 15
+   ============================= ============ ============
+   Insertion delay, clk          363.9 ps     324.1 ps
+   Skew, clk                     88.8 ps      55.5 ps
+   Port registers from mean      40.9 ps      17.2 ps
+   Collector to lane result      19.4 ps      20.5 ps
+   Setup WNS at SS               -45.6 ps     +7.0 ps
+   Hold WNS at FF                -12.0 ps     +9.7 ps
+   Hold buffers                  4,005        4,366
+   ============================= ============ ============
+
+The EX branch misses by 0.5 ps, because delay buffers come in whole steps of about 23 ps and a
+head can stay up to one step early. Run 15 was made with the setup margin set inside the POST
+hook, where the committed flow sets it in ``flow/backend.mk``, which also applies it to the repair
+after global routing. Run 15 was not routed.
+
+7 Open
 ======
 
-Insertion delay, skew and the port-register spread still miss their limits on the placement that
-was routed, and the export buffer's gated subtrees are the first place to look. Every figure here
-is at the clock-tree stage with placement parasitics. Routed figures are in the record of the
-routed pass.
+The routed pass (run 14) carries run 13's tree, which misses insertion delay, skew and the port
+spread, and whose timing does not close one corner a session. Run 15's tree meets all but the EX
+branch (0.5 ps over) and is the one that the flow now builds. Every figure here is at the
+clock-tree stage with placement parasitics.

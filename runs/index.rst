@@ -36,8 +36,9 @@ included. A dash means that the stage did not reach that figure.
    12    fd635b3   cts2      4_cts       +1.0       0         +6.7      -         -     -
    13    d8b22d1   cts3      4_cts       +0.8       0         met       -         -     -
    14    d8b22d1   base      5_1 global  -          -         -         0         -     -
-                             route, in
-                             progress
+                             route
+                             (stopped)
+   15    d8b22d1   cts4      4_cts       +7.0       0         +9.7      -         -     -
    ===== ========= ========= =========== ========== ========= ========= ========= ===== ==========
 
 Records:
@@ -63,9 +64,13 @@ Records:
   in a fresh clone of ``d8b22d1`` (4 threads), with the tree of run 10 and the scan reorder. Its
   first two attempts stopped, once at RSZ-0060 in hold repair and once in the reorder itself.
   Run 12 is the feeder tree on run 10's placement, run 13 the feeder tree with the reorder on run
-  11's placement. "met" means hold met the flow's 10 ps repair margin.
+  11's placement. "met" means hold met the flow's 10 ps repair margin in the flow's own session
+  with both corners. Read one corner a session, run 13 gives -45.6 ps of setup at SS and -12.0 ps
+  of hold at FF.
+- Run 15: clock-tree.rst, section 6, gate groups by tile on run 11's placement, timed one corner
+  a session.
 - Run 14: first-pass.rst, ``make signoff`` in a fresh clone from run 13's clock-tree stage. Its
   global route ended with no overflow after 30 congestion iterations (31 minutes). Repair after
-  global routing, detailed routing and sign-off had not finished when this table was last
-  written.
+  global routing took 50 minutes, and the run was stopped at the end of the session in the
+  incremental global route after it, before timing repair, detailed routing and sign-off.
 

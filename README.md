@@ -25,9 +25,9 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +0.8 ps after the clock tree and repair, placement parasitics | run 13 |
-| Ring clock | 10 ns | met after the clock tree | run 13 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | met with the flow's 10 ps margin after 4,005 hold buffers | run 13 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics (run 13, which was routed: -45.6 ps) | run 15 |
+| Ring clock | 10 ns | met after the clock tree | run 15 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 13: -12.0 ps) | run 15 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
@@ -36,10 +36,10 @@ rests on the kit's typical-only SRAM view.
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
 | Routing layers | M1 to M7 | M2 to M7; global-route overflow 0 after 30 congestion iterations (31 minutes) | run 14 |
 | SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
-| Clock insertion delay | 350 ps at SS | 363.9 ps (334.1 ps on run 10's placement) | runs 13 and 12 |
-| Clock skew, SRAMs included | 80 ps at SS | 88.8 ps (57.5 ps on run 10's placement) | runs 13 and 12 |
-| Port registers from the mean arrival | within 30 ps | 40.9 ps, 4 of 2,239 registers over | run 13 |
-| Collector to lane result skew | under 20 ps | 19.4 ps | run 13 |
+| Clock insertion delay | 350 ps at SS | 324.1 ps (run 13: 363.9 ps) | run 15 |
+| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps (run 13: 88.8 ps) | run 15 |
+| Port registers from the mean arrival | within 30 ps | 17.2 ps (run 13: 40.9 ps) | run 15 |
+| Collector to lane result skew | under 20 ps | 20.5 ps, 0.5 ps over (run 13: 19.4 ps) | run 15 |
 | Static IR drop per rail | 2% at SS, SRAMs at 2 mW | not yet on the routed design | |
 | Liberty views against extracted timing | within 10 ps | inputs within 0.2 ps; earliest clock-to-output 11 to 25 ps off, latest on `exp` 18 to 24 ps off (placement parasitics) | run 13 |
 | Two-instance row at SS and FF | setup and hold met | met: worst hold 171.3 ps at SS and 78.6 ps at FF on `pass` (placement parasitics) | run 13 |
@@ -109,8 +109,11 @@ exactly at a fixed thread count.
   their buffers, which Verilog does not allow. Run 14's database keeps the clash, so `signoff`'s
   equivalence, RTL, structure, crossing and gate-level checks could not read its netlist (listed
   in `signoff/pending`). The hooks are fixed and `make layout-check` now fails on such a clash.
-- On the placement that is being routed, clock insertion delay (363.9 ps), skew (88.8 ps) and the
-  port-register spread (40.9 ps) miss their limits (`runs/clock-tree.rst`).
+- The routed pass carries run 13's clock tree, which misses insertion delay (363.9 ps), skew
+  (88.8 ps) and the port spread (40.9 ps), and whose timing, read one corner a session, misses
+  setup at SS by 45.6 ps and hold at FF by 12.0 ps. The flow now builds run 15's tree, which meets
+  all of them but the EX-branch skew (20.5 ps against 20) at the clock-tree stage, and has not been
+  routed (`runs/clock-tree.rst`).
 - The Liberty views miss the 10 ps check on clock-to-output arcs: `write_timing_model` writes one
   value for each arc, which lies 11 to 25 ps above the earliest arrival at the port, so a top
   would read hold optimistically from them.
