@@ -212,8 +212,8 @@ reset synchronizers. The modes are listed below.
 Each clock tree starts with a root buffer under its pin at the north centre, which drives one
 region buffer in the north strip for each third of the core. A region buffer drives one feeder for
 each clock gate in its third, one tap for each SRAM and one branch buffer for the ungated
-registers. Each clock gate sits at the centre of its registers, with a copy for each third of the
-core that holds many of them, and the collector and lane result registers, which launch and
+registers. Each clock gate has a copy for each group of its registers, a 40 um tile of at least
+64 of them or a smaller tile nearby, standing at the group's centre, and the collector and lane result registers, which launch and
 capture the one-cycle EX path, hang below gates of their own. The tree builder grows the trees
 below the feeders and branches only, and early subtrees are then padded with delay buffers to the
 latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM inputs need 50 to
