@@ -25,7 +25,7 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics (run 13, which was routed: -45.6 ps) | run 15 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 13, the tree of run 14: -45.6 ps) | run 15 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 13: -12.0 ps) | run 15 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
