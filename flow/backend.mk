@@ -39,6 +39,22 @@ export SETUP_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
+# The flow's repair after global routing is skipped. On this floorplan's
+# detours its repair_design took 50 minutes and the incremental global route
+# after it over 20 more without ending (run 14), so the detours are repaired
+# once, on the routed database, by the ECO ahead of fill.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The route stage clears SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN and
+# TNS_END_PERCENT, so the ECO reads them under names of its own.
+export PRE_FILLCELL_TCL    = $(FLOW_DIR)/eco.tcl
+export CRF_SETUP_MARGIN    = $(SETUP_SLACK_MARGIN)
+export CRF_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export CRF_TNS_END_PERCENT = $(TNS_END_PERCENT)
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -49,3 +65,4 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # ----------------------------------------------------------------------------
 $(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
                              $(FLOW_DIR)/scan_reorder.tcl
+$(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl

@@ -85,7 +85,7 @@ clock_period.txt                                            constraints/crf_func
 
 5_2_route.odb                 5_1_grt.odb
 
-5_3_fillcell.odb              5_2_route.odb
+5_3_fillcell.odb              5_2_route.odb                 flow/eco.tcl
 
 5_route.odb                   5_3_fillcell.odb
 

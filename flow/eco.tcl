@@ -1,0 +1,137 @@
+# ============================================================================
+# eco.tcl: Quinebaug-CRF timing ECO on the routed database
+# ============================================================================
+# Sourced ahead of fill (PRE_FILLCELL_TCL) on the detailed-routed database,
+# with the SDC that the flow wrote after global routing. One round:
+#   1. extract the routed wires and time both corners with them;
+#   2. repair slew, capacitance, setup and hold with those parasitics (a net
+#      that the repair changes is estimated from placement from then on);
+#   3. legalize only the new and resized cells, every other cell locked;
+#   4. drop the wires of each net whose pins changed or moved, route those
+#      nets globally and then in detail, and repair antennas as the flow does.
+# Repair after global routing is skipped in this flow (backend.mk), so this
+# round is where the routed detours are first repaired.
+
+proc crf_eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Pins of every signal net with their cells' names, masters, places and
+# orientations, so that a net whose routing no longer fits shows as changed.
+proc crf_eco_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+                      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc crf_eco {} {
+  set block [ord::get_db_block]
+  set spef  $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+  # The flow's own layer settings, for the incremental global route.
+  source $::env(FASTROUTE_TCL)
+
+  # Placement estimates set the resizer's source for changed nets; the
+  # extracted wires then replace them on every routed net.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  crf_eco_report "before repair, extracted parasitics"
+
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [crf_eco_net_pins $block]
+
+  # The route stage clears the flow's repair margins, so backend.mk passes
+  # them under the project's own names.
+  set_dont_use $::env(DONT_USE_CELLS)
+  log_cmd global_route -start_incremental
+  repair_design_helper
+  log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
+    -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(CRF_HOLD_MARGIN) \
+    -setup_margin $::env(CRF_SETUP_MARGIN) -verbose
+
+  # Cells that the repair neither added nor resized stay where they are.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set after [crf_eco_net_pins $block]
+  set changed 0
+  dict for {name list} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $list} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added,\
+        [expr {[dict size $masters] - [llength $locked]}] existing cells resized or moved,\
+        $changed nets to route again"
+
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+  append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  log_cmd detailed_route {*}$drt_args
+
+  set iterations 0
+  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr iterations
+  }
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets after the ECO's detailed route"
+  }
+
+  # Timing of the patched database, extracted again.
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  crf_eco_report "after repair, extracted parasitics"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+}
+
+crf_eco
