@@ -35,9 +35,12 @@ export SETUP_SLACK_MARGIN = 10
 # Global route
 # ----------------------------------------------------------------------------
 # Overflow left after the iterations is reported and handed to the detailed
-# router, so that a congested run still reaches a routed database to judge.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
+# router. On the tree of 43fb5c8 the overflowing global-route cells fell from
+# 1,890 to 80 in 20 iterations (30 minutes) and to 14 only after 30 (52), so
+# the last ten are left to the detailed router.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 \
+                              -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # The flow's repair after global routing is skipped. On this floorplan's
 # detours its repair_design took 50 minutes and the incremental global route
@@ -65,4 +68,5 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # ----------------------------------------------------------------------------
 $(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
                              $(FLOW_DIR)/scan_reorder.tcl
+$(CRF_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl

@@ -80,7 +80,7 @@ clock_period.txt                                            constraints/crf_func
 4_cts.sdc
 
 5_1_grt.odb                   4_cts.odb                     flow/fastroute.tcl
-5_1_grt.sdc
+5_1_grt.sdc                                                 flow/grt_pre.tcl
 (route.guide)
 
 5_2_route.odb                 5_1_grt.odb
