@@ -108,7 +108,7 @@ VIEW_ARGS  = CRF_VIEWS=$(VIEWS) CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
 views:
 	for view in SS TT FF abstract; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$view \
-	    CRF_VIEW=$$view $(VIEW_ARGS) || exit 1; \
+	    CRF_VIEW=$$view CRF_PYTHON=$(PYTHON) $(VIEW_ARGS) || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/crf.gds
 	cp $(FINAL_SPEF) $(VIEWS)/crf.spef

@@ -5,15 +5,19 @@
 set view    $::env(CRF_VIEW)
 set views   $::env(CRF_VIEWS)
 set liberty [expr {[info exists ::env(CRF_LIB)] ? $::env(CRF_LIB) : "$views/crf_$view.lib"}]
+set early   [expr {[info exists ::env(CRF_LIB_EARLY)] ? $::env(CRF_LIB_EARLY)
+                                                      : "$views/crf_${view}_early.lib"}]
 set work    $views/row_[file rootname [file tail $liberty]]
 
 if {$view ni {SS FF}} {
   puts "FAIL  row $view: the row is timed at SS and FF only"
   exit 1
 }
-if {![file readable $liberty]} {
-  puts "FAIL  row $view: $liberty is missing"
-  exit 1
+foreach file [list $liberty $early] {
+  if {![file readable $file]} {
+    puts "FAIL  row $view: $file is missing"
+    exit 1
+  }
 }
 file delete -force $work
 file mkdir $work
@@ -21,7 +25,9 @@ file mkdir $work
 # ----------------------------------------------------------------------------
 # Row netlist
 # ----------------------------------------------------------------------------
-read_liberty $liberty
+# Setup is timed from the late view and hold from the early view. The pins
+# are listed before the early view is read, since it holds the same cell.
+read_liberty -max $liberty
 
 set buses {}
 foreach pin [get_lib_pins */crf/*] {
@@ -89,6 +95,7 @@ dict for {instance connections} $instances {
 puts $channel "endmodule"
 close $channel
 
+read_liberty -min $early
 read_verilog $work/crf_row.v
 link_design crf_row
 
@@ -199,7 +206,7 @@ foreach interface {pass ring} {
 
 set failures 0
 puts ""
-puts "Row of two crf instances at $view, views from $liberty"
+puts "Row of two crf instances at $view, setup from $liberty, hold from $early"
 puts [format "%-20s %5s %12s %9s %12s %9s  %s" \
         Link Bits "Setup ps" Violators "Hold ps" Violators Result]
 foreach link [lsort $links] {

@@ -6,6 +6,8 @@ set root      [file normalize [file join [file dirname [info script]] ..]]
 set view      $::env(CRF_VIEW)
 set views     $::env(CRF_VIEWS)
 set liberty   [expr {[info exists ::env(CRF_LIB)] ? $::env(CRF_LIB) : "$views/crf_$view.lib"}]
+set early     [expr {[info exists ::env(CRF_LIB_EARLY)] ? $::env(CRF_LIB_EARLY)
+                                                        : "$views/crf_${view}_early.lib"}]
 set work      $views/check_[file rootname [file tail $liberty]]
 set tolerance 10.0
 
@@ -145,9 +147,11 @@ proc read_timing {file} {
 # View side, in sta
 # ----------------------------------------------------------------------------
 # The view is timed inside a wrapper whose ports carry the macro's own names,
-# so that the view SDC applies to it unchanged.
+# so that the view SDC applies to it unchanged. The late view serves setup and
+# the latest output arrivals, the early view hold and the earliest.
 if {[info commands ord::get_db] eq ""} {
-  read_liberty $liberty
+  read_liberty -max $liberty
+  read_liberty -min $early
   read_verilog $work/crf_view_top.v
   link_design crf_view_top
   read_sdc $root/constraints/crf_view.sdc
@@ -164,9 +168,11 @@ set corner_libs [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLD
 if {![dict exists $corner_libs $view]} {
   error "CRF_VIEW is $view, not one of [dict keys $corner_libs]"
 }
-if {![file readable $liberty]} {
-  puts "FAIL  view $view: $liberty is missing"
-  exit 1
+foreach file [list $liberty $early] {
+  if {![file readable $file]} {
+    puts "FAIL  view $view: $file is missing"
+    exit 1
+  }
 }
 file delete -force $work
 file mkdir $work
@@ -237,6 +243,7 @@ close $channel
 # View side
 # ----------------------------------------------------------------------------
 set env(CRF_LIB) $liberty
+set env(CRF_LIB_EARLY) $early
 if {[catch {exec sta -no_splash -exit [info script] > $work/view.log 2>@1} message]} {
   puts "FAIL  view $view: sta stopped on the view ($message), see $work/view.log"
   exit 1
@@ -312,6 +319,8 @@ foreach bterm [$block getBTerms] {
 set failures 0
 puts ""
 puts "View $view against the macro at $view, [expr {$spef eq "" ? "placement estimate" : $spef}]"
+puts "Late view $liberty for setup and out_max"
+puts "Early view $early for hold and out_min"
 puts "Inputs at the view SDC transition, outputs at the functional SDC loads, no derates"
 puts [format "%-10s %-7s %6s %8s %6s %9s  %-24s %s" \
         Group Timing Arcs Missing Extra "Worst ps" Port Result]

@@ -34,23 +34,94 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-if {$spef ne ""} {
-  read_spef $spef
-} elseif {$routed} {
+if {$spef eq "" && $routed} {
   error "[ord::get_db_block] is routed: give its extracted SPEF in CRF_SPEF"
-} else {
+}
+if {$spef eq ""} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
   puts "NOTE: no SPEF, parasitics are placement estimates"
 }
+
+proc apply_parasitics {spef} {
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+apply_parasitics $spef
 
 # ----------------------------------------------------------------------------
 # Liberty view of one corner
 # ----------------------------------------------------------------------------
 if {$view ne "abstract"} {
+  set work $out/model_$view
+  set python [expr {[info exists ::env(CRF_PYTHON)] ? $::env(CRF_PYTHON) : "python3"}]
+  set arcs $root/scripts/view_arcs.py
+  file delete -force $work $out/crf_$view.lib $out/crf_${view}_early.lib
+  file mkdir $work
+
   read_sdc $root/constraints/crf_view.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name crf_$view -cell_name crf $out/crf_$view.lib
+  write_timing_model -library_name crf_$view -cell_name crf $work/crf_$view.lib
+
+  # write_timing_model keeps only the latest arrival and tabulates the driving
+  # cell without the port's wire, so every output is timed again at each load
+  # of the model's axis, and the late and early views take those figures.
+  set loads [exec $python $arcs loads $work/crf_$view.lib]
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    dict set clock_pins [get_name $clock] [get_full_name [get_property $clock sources]]
+  }
+
+  set sweep [open $work/sweep.txt w]
+  foreach load $loads {
+    # A set_load that follows the parasitics is timed without the port's
+    # wire, so the parasitics are made again at every load.
+    set_load $load [all_outputs]
+    apply_parasitics $spef
+    sta::worst_slack_cmd max
+
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set pin [sta::find_pin $name]
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set slew [get_property $pin slew_${side}_$edge]
+          set worst {}
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) clk_src} [$path tag] \
+                    -> clock mark]} {
+              error "$name: path tag not understood: [$path tag]"
+            }
+            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set launch [[sta::find_clock $clock] time $clock_edge]
+            set arrival [expr {([$path arrival] - $launch) * 1e12}]
+            set key [list [dict get $clock_pins $clock] $clock_edge]
+            if {![dict exists $worst $key]
+                || ($side eq "max" && $arrival > [dict get $worst $key])
+                || ($side eq "min" && $arrival < [dict get $worst $key])} {
+              dict set worst $key $arrival
+            }
+          }
+          $paths finish
+          dict for {key arrival} $worst {
+            puts $sweep [format "%s %s %s %s %s %s %.5f %.5f" $name {*}$key $edge $side \
+                           $load $arrival $slew]
+          }
+        }
+      }
+    }
+  }
+  puts $sweep END
+  close $sweep
+
+  exec $python $arcs rewrite $work/crf_$view.lib $work/sweep.txt \
+    $out/crf_$view.lib $out/crf_${view}_early.lib >@stdout
   exit
 }
 
