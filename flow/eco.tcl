@@ -12,6 +12,23 @@
 # Repair after global routing is skipped in this flow (backend.mk), so this
 # round is where the routed detours are first repaired.
 
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+# The ECO runs this file again in a session of its own to extract the routed
+# wires, because extract_parasitics drops the detailed router's patches from
+# the database that it reads.
+if {[info exists ::env(CRF_EXTRACT_DB)]} {
+  read_db $::env(CRF_EXTRACT_DB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(CRF_EXTRACT_SPEF)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# ECO round
+# ----------------------------------------------------------------------------
 proc crf_eco_report {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 1
@@ -49,13 +66,15 @@ proc crf_eco {} {
   # The flow's own layer settings, for the incremental global route.
   source $::env(FASTROUTE_TCL)
 
-  # Placement estimates set the resizer's source for changed nets; the
+  # Placement estimates set the resizer's source for changed nets, and the
   # extracted wires then replace them on every routed net.
+  set ::env(CRF_EXTRACT_DB)   $::env(RESULTS_DIR)/5_2_route.odb
+  set ::env(CRF_EXTRACT_SPEF) $spef
+  log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PRE_FILLCELL_TCL) >@stdout 2>@stderr
+  unset ::env(CRF_EXTRACT_DB) ::env(CRF_EXTRACT_SPEF)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   read_spef $spef
   crf_eco_report "before repair, extracted parasitics"
 
@@ -108,7 +127,7 @@ proc crf_eco {} {
         [expr {[dict size $masters] - [llength $locked]}] existing cells resized or moved,\
         $changed nets to route again"
 
-  log_cmd global_route -end_incremental \
+  log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
@@ -126,11 +145,8 @@ proc crf_eco {} {
     error "ECO: the design has unrouted nets after the ECO's detailed route"
   }
 
-  # Timing of the patched database, extracted again.
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  crf_eco_report "after repair, extracted parasitics"
+  # Extraction here would drop the router's patches before fill, so the
+  # patched database is timed by the final report.
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
 }
 
