@@ -87,6 +87,9 @@ proc crf_eco {} {
   # The route stage clears the flow's repair margins, so backend.mk passes
   # them under the project's own names.
   set_dont_use $::env(DONT_USE_CELLS)
+  if {![grt::have_routes]} {
+    error "ECO: the routed database holds no global routes to start from"
+  }
   log_cmd global_route -start_incremental
   repair_design_helper
   log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \

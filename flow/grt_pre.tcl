@@ -4,13 +4,18 @@
 
 # With SKIP_INCREMENTAL_REPAIR = 1 and RECOVER_POWER = 0 the flow changes no
 # net between its -start_incremental and -end_incremental, yet on a route
-# that was allowed to keep overflow the closing call either stops on
-# GRT-0116 or, given -allow_congestion, drops the routes that the parasitics
-# are then estimated from (EST-0005). Both calls are skipped here, and only
-# while nothing can change between them.
+# that was allowed to keep overflow the closing call stops on
+# GRT-0116. Both calls are skipped here, and only while nothing can change
+# between them.
 if {$::env(SKIP_INCREMENTAL_REPAIR) != 1 || $::env(RECOVER_POWER) != 0} {
   error "grt_pre.tcl: needs SKIP_INCREMENTAL_REPAIR = 1 and RECOVER_POWER = 0"
 }
+
+# The kit's technology LEF has no antenna rules and no diode cell, so the
+# repair finds nothing to do (ANT-0002: 0 net violations), but on a route that
+# kept overflow it leaves the stage without the routes that the parasitics
+# are estimated from next (EST-0005).
+set ::env(SKIP_ANTENNA_REPAIR) 1
 
 if {[info commands ::crf_stock_global_route] eq ""} {
   rename ::global_route ::crf_stock_global_route
