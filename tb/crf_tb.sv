@@ -14,11 +14,13 @@ module crf_tb;
   localparam real RING_PERIOD_NS    = 10.0;
   localparam real RING_PHASE_NS     = 3.37;
   localparam int  TIME_LIMIT_NS     = 400000;
+  localparam int  RING_LIMIT_NS     = 1800000;
   localparam int  STALL_LIMIT       = 3000;
   localparam int  SKIP              = 4;
   localparam int  CONFIG_FALL_LIMIT = 160;
   localparam int  CONFIG_MARGIN     = 24;
   localparam int  IB_DEPTH          = 3;
+  localparam int  DISCARD_STREAM    = 1 << 20;
 
   localparam int RANDOM_SEQUENCE = 0;
   localparam int RANDOM_LSU      = 1;
@@ -240,6 +242,7 @@ module crf_tb;
   bit            wb_random_order;
   int            wb_gap_percent;
   int            wb_wait_limit;
+  int            discards_to_send;
 
   // pass-through
   int            pass_percent;
@@ -804,6 +807,17 @@ module crf_tb;
         wb_presenting    = 1'b1;
         wb_present_cycle = cycle;
         wb_plans.delete(pick);
+      end else if (discards_to_send > 0) begin
+        // Streamed unmatched writebacks carry cheap data, so a run of a million stays short.
+        wb_current           = '0;
+        wb_current.warp      = 3'(discards_to_send);
+        wb_current.dst       = 5'd31;
+        wb_current.mask      = 16'(discards_to_send) | 16'h0001;
+        wb_current.data      = {16{32'(discards_to_send)}};
+        wb_current.unmatched = 1'b1;
+        wb_presenting        = 1'b1;
+        wb_present_cycle     = cycle;
+        discards_to_send--;
       end
     end
     wb_valid = wb_presenting && core_state != DOMAIN_UNKNOWN;
@@ -1660,6 +1674,7 @@ module crf_tb;
     wb_random_order      = 1'b0;
     wb_gap_percent       = 0;
     wb_wait_limit        = 400;
+    discards_to_send     = 0;
     pass_percent         = 50;
     pass_history         = 0;
     pass_latest          = '0;
@@ -1763,9 +1778,15 @@ module crf_tb;
     $finish;
   end
 
+  // The ring test streams a million discarded writebacks, so it gets a longer limit.
   initial begin : watchdog
-    #(TIME_LIMIT_NS * 1.0);
-    $display("BENCH FAIL: watchdog after %0d ns in test %s", TIME_LIMIT_NS, test_name);
+    string name;
+    int    limit_ns;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    limit_ns = (name == "ring") ? RING_LIMIT_NS : TIME_LIMIT_NS;
+    #(limit_ns * 1.0);
+    $display("BENCH FAIL: watchdog after %0d ns in test %s", limit_ns, test_name);
     $finish;
   end
 

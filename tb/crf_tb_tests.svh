@@ -1012,6 +1012,7 @@
   task automatic test_ring();
     ring_result_t result;
     ring_word_t   word;
+    longint       mark;
 
     check_counters("power-on", 0);
 
@@ -1072,6 +1073,16 @@
     set_config(3'b001);
     dump_warps(8'h03);
     check_counters("ring");
+
+    // DISCARDS past bit 20, one discarded writeback a cycle
+    mark = cycle;
+    discards_to_send = DISCARD_STREAM;
+    while (discards_to_send > 0 || wb_presenting)
+      @(posedge clk);
+    if (count_discards < longint'(DISCARD_STREAM))
+      fail($sformatf("bench: only %0d writebacks discarded", count_discards));
+    note($sformatf("%0d discarded writebacks in %0d cycles", DISCARD_STREAM, cycle - mark));
+    check_counters("after a long stream of discards");
   endtask
 
   // ==========================================================================
