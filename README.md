@@ -13,8 +13,10 @@ row.
 
 The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
-118.800 um. The flow has placed it, built the clock tree and routed it globally; detailed routing, GDS
-and the whole `signoff run` on the routed design are the open part of the first full pass.
+118.800 um. The flow has placed it, built the clock tree and routed it globally (run 17). Its
+first detailed route had not converged when the session ended, so the ECO, GDS and the whole
+`signoff run` of the routed design are the open part of the first full pass
+(`runs/routed-pass.rst`).
 
 ## Targets and results
 
@@ -25,28 +27,28 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 13, the tree of run 14: -45.6 ps) | run 15 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session; -1,418.5 ps with global-route parasitics before any repair of the detours (run 17) | run 15 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 13: -12.0 ps) | run 15 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers; -196.3 ps with global-route parasitics (run 17) | run 15 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; global-route overflow 0 after 30 congestion iterations (31 minutes) | run 14 |
+| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations (31 minutes), left to detailed routing, whose first iteration left 94,768 violations | run 17 |
 | SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
 | Clock insertion delay | 350 ps at SS | 324.1 ps (run 13: 363.9 ps) | run 15 |
 | Clock skew, SRAMs included | 80 ps at SS | 55.5 ps (run 13: 88.8 ps) | run 15 |
 | Port registers from the mean arrival | within 30 ps | 17.2 ps (run 13: 40.9 ps) | run 15 |
 | Collector to lane result skew | under 20 ps | 20.5 ps, 0.5 ps over (run 13: 19.4 ps) | run 15 |
 | Static IR drop per rail | 2% at SS, SRAMs at 2 mW | not yet on the routed design | |
-| Liberty views against extracted timing | within 10 ps | inputs within 0.2 ps; earliest clock-to-output 11 to 25 ps off, latest on `exp` 18 to 24 ps off (placement parasitics) | run 13 |
-| Two-instance row at SS and FF | setup and hold met | met: worst hold 171.3 ps at SS and 78.6 ps at FF on `pass` (placement parasitics) | run 13 |
+| Liberty views against extracted timing | within 10 ps | late and early views within 0.1 ps at SS, TT and FF (placement parasitics, no extracted SPEF yet) | run 15 |
+| Two-instance row at SS and FF | setup and hold met | met: worst setup 694.0 ps (SS), worst hold 159.0 ps at SS and 72.2 ps at FF on `pass`, hold from the early views (placement parasitics) | run 15 |
 | Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops | run 13 |
 | Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck`, `d8b22d1` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 95% | CI at `bf69436` |
-| Coverage | 90% of lines and branches | passes (100% of 512 lines and 197 branches at `11d6296`) | CI at `bf69436` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 100% | `make bench` at `7629746` |
+| Coverage | 90% of lines and branches | 100% of 526 lines and 197 branches | `make bench` at `7629746` |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not yet | |
 
 ## Test command
@@ -80,8 +82,10 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD,
 Verilator 5, Icarus Verilog 13, OpenSTA (`sta`) and Python 3 with pytest (Debian's
 `python3-pytest`, which `.ci/run` installs). Only SIGNOFF PASS from `signoff` counts as signed
-off. The flow runs with 4 threads up to placement and 10 after it in the figures below, and repeats
-exactly at a fixed thread count.
+off. The flow is set to 8 threads (`NUM_CORES` in `flow/config.mk`), and repeats exactly at a fixed
+thread count: run 17's synthesis, floorplan, placement and clock tree, made with 8, equal run 11's
+and run 15's byte for byte. Run 17 ran global and detailed routing with 13
+(`make signoff NUM_CORES=13`).
 
 ## Layout of the repository
 
@@ -100,41 +104,40 @@ exactly at a fixed thread count.
 
 ## Open items
 
-- The first full pass (run 14) routed globally with no overflow, but the repair that follows
-  global routing took about 50 minutes and its incremental global route did not end within the
-  session, so detailed
-  routing, the GDS, the routed figures and a whole `signoff run` of the routed design are still
-  to come (`runs/first-pass.rst`). `make signoff` runs all of it from a clean checkout.
-- The clock-tree hooks of `caea3bb` gave some feeder, tap, branch and delay nets the names of
-  their buffers, which Verilog does not allow. Run 14's database keeps the clash, so `signoff`'s
-  equivalence, RTL, structure, crossing and gate-level checks could not read its netlist (listed
-  in `signoff/pending`). The hooks are fixed and `make layout-check` now fails on such a clash.
-- The routed pass carries run 13's clock tree, which misses insertion delay (363.9 ps), skew
-  (88.8 ps) and the port spread (40.9 ps), and whose timing, read one corner a session, misses
-  setup at SS by 45.6 ps and hold at FF by 12.0 ps. The flow now builds run 15's tree, which meets
-  all of them but the EX-branch skew (20.5 ps against 20) at the clock-tree stage, and has not been
-  routed (`runs/clock-tree.rst`).
-- The Liberty views miss the 10 ps check on clock-to-output arcs: `write_timing_model` writes one
-  value for each arc, which lies 11 to 25 ps above the earliest arrival at the port, so a top
-  would read hold optimistically from them.
-- Global routing needs the full 30 congestion iterations over the hot spot at column C's pin edge
-  and the north strip above the central columns, and the detours cost timing
-  (`runs/congestion.rst`). Spreading the crossing buses over the column height is the next
-  floorplan change.
-- Two mutants of the default draw survive: bit 20 of the discarded-writeback counter, which a
-  short run cannot reach, and the load enable of the last-written register, which changes nothing
-  at the ports.
-- CI took 27 to 34 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`), over its
-  20-minute aim, because timing- and routability-driven global placement alone takes 16 to 20.
+- Detailed routing of run 17 had run one of its 40 iterations (60 minutes, 94,768 violations
+  left, mostly short and end-of-line spacing on M2 to M4) when the session ended and the run
+  was stopped. The ECO ahead of fill (`flow/eco.tcl`), fill, the GDS, the routed figures, the
+  views from an extracted SPEF, and a whole `signoff run` of the routed design have not run, so
+  routing, antenna, timing, power, IR, DRC and LVS results are unknown, not pending, and
+  `make signoff` has not run end to end. The ECO's repair, legalization and net comparison ran
+  once on run 15's clock-tree database with placement parasitics; its extraction, incremental
+  global route and detailed route have not run.
+- Global routing leaves 254 overflows after 20 congestion iterations over the hot spot at column
+  C's pin edge and the north strip above the central columns, and its detours cost 1.4 ns of
+  setup slack with global-route parasitics (2,406 pins over the 320 ps slew limit, up to 2.8 ns)
+  before any repair (`runs/routed-pass.rst`). The ECO is to repair them on the routed database.
+  Spreading the crossing buses over the column height is the floorplan change that removes the
+  cause, and needs a new placement.
+- The collector-to-lane-result skew of run 15's tree, which run 17 builds again unchanged, is
+  20.5 ps against 20 at the clock-tree stage.
+- The last-row load mutant of `crf_issue` is set aside by `signoff` without proof in the default
+  draw. `scripts/prove_last_load.tcl` compares `crf_core` with and without it: the bounded check
+  passes and the proof fails on a mutant that drops a real load, but its induction had not ended
+  after 70 minutes, so the proof is undecided.
+- CI took 27 to 40 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`, `eadb5bb`, the
+  last beside a routing run), over its 20-minute aim, because timing- and routability-driven
+  global placement alone takes 16 to 20. The ring test's million discarded writebacks add 7 s
+  on the RTL, and in `signoff`'s gate-level check 52 s a run on the synthesized netlist and about
+  590 s on the clock-tree netlist, which took that check to 32 minutes with 2 threads.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
 - The four-state check runs on the RTL. On a Yosys netlist the ring domain's request flop stays
   unknown until the ring reset takes effect, about 20 ns after the core reset in that testbench,
   and X-pessimism spreads it. In hardware the core's armed flag discards such a request.
-- The flow targets now keep a SHA-256 manifest of each stage's inputs
-  (`scripts/stage_stamps.py`) and date a kept result up to date when its inputs are unchanged, so
-  a fresh checkout does not rebuild from synthesis. It was shown on a scratch copy with stand-in
-  results, and CI runs it on a clean build, but it has not yet met a kept full build. Results that have no manifest stop the flow
-  until they are removed. Command-line settings such as `DONT_USE_CELLS` and ORFS's own scripts
-  are not among the hashed inputs.
+- The flow targets keep a SHA-256 manifest of each stage's inputs (`scripts/stage_stamps.py`) and
+  date a kept result up to date when its inputs are unchanged. In run 17's clone it stamped the 17
+  stages through placement after each pull and reran only the stages whose inputs had changed.
+  A run stopped by a signal saves no manifest, so its finished stages stop the next run until
+  `stage_stamps.py save` records them or they are removed. Command-line settings such as
+  `DONT_USE_CELLS` and `NUM_CORES`, and ORFS's own scripts, are not among the hashed inputs.
