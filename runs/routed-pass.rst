@@ -154,3 +154,12 @@ check, with setup from the late views and hold from the early ones:
 The ECO, fill, GDS, extraction, the views from an extracted SPEF, ``clock-check``,
 ``layout-check`` and ``scan-sim`` on a final database, and the whole ``signoff run`` of the
 routed design did not run in this pass.
+
+6 Next
+======
+
+The hot spot decides the rest of the pass. The crossing buses between regions W and E are to be
+spread over the column height (the collector and merge registers of threads 8 to 15 held in bands
+along region E that face the crossbar's bands in region W), and judged at global route by the
+overflow left after 5 and 10 iterations and by the slew misses with global-route parasitics. The
+detailed route and the ECO then run from that placement.

@@ -105,7 +105,7 @@ and run 15's byte for byte. Run 17 ran global and detailed routing with 13
 ## Open items
 
 - Detailed routing of run 17 had run one of its 40 iterations (60 minutes, 94,768 violations
-  left, mostly short and end-of-line spacing on M2 to M4) when the session ended and the run
+  left, mostly end-of-line keep-out, shorts and spacing on M2 to M4) when the session ended and the run
   was stopped. The ECO ahead of fill (`flow/eco.tcl`), fill, the GDS, the routed figures, the
   views from an extracted SPEF, and a whole `signoff run` of the routed design have not run, so
   routing, antenna, timing, power, IR, DRC and LVS results are unknown, not pending, and
