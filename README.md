@@ -124,8 +124,8 @@ and run 15's byte for byte. Run 17 ran global and detailed routing with 13
   draw. `scripts/prove_last_load.tcl` compares `crf_core` with and without it: the bounded check
   passes and the proof fails on a mutant that drops a real load, but its induction had not ended
   after 70 minutes, so the proof is undecided.
-- CI took 27 to 40 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`, `eadb5bb`, the
-  last beside a routing run), over its 20-minute aim, because timing- and routability-driven
+- CI took 27 to 43 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`, and `eadb5bb`
+  and `7629746` beside a routing run), over its 20-minute aim, because timing- and routability-driven
   global placement alone takes 16 to 20. The ring test's million discarded writebacks add 7 s
   on the RTL, and in `signoff`'s gate-level check 52 s a run on the synthesized netlist and about
   590 s on the clock-tree netlist, which took that check to 32 minutes with 2 threads.
