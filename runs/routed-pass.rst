@@ -97,8 +97,8 @@ its peak) and left 94,768 violations, most of them on M2 to M4:
    [INFO DRT-0199]   Number of violations = 94768.
    Total wire length = 1065808 um.
 
-The run was stopped at the end of the session in the second iteration, so no routed database
-exists. At this rate the 40 iterations that the flow allows will not fit into one session on
+The second iteration had reached 60% with 61,983 violations after 47 minutes when the run was
+stopped at the end of the session, so no routed database exists. At this rate the 40 iterations that the flow allows will not fit into one session on
 this floorplan, and the count after the first iteration says that the router meets the same
 crowding as the global router did.
 
