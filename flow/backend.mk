@@ -61,7 +61,9 @@ export CRF_TNS_END_PERCENT = $(TNS_END_PERCENT)
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-export DETAILED_ROUTE_END_ITERATION = 40
+# The detailed router's settings stand in route.mk, which restarts the flow
+# from detailed routing only.
+include $(FLOW_DIR)/route.mk
 
 # ----------------------------------------------------------------------------
 # Stage inputs

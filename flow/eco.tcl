@@ -133,9 +133,11 @@ proc crf_eco {} {
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # The router's -droute_end_iter names its last iteration, counted from 0,
+  # so CRF_ECO_ROUTE_ITERATIONS iterations end at the one before it.
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-  append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+                  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 \
+                  -droute_end_iter [expr {$::env(CRF_ECO_ROUTE_ITERATIONS) - 1}]]
   log_cmd detailed_route {*}$drt_args
 
   set iterations 0

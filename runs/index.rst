@@ -14,39 +14,43 @@ included. A dash means that the stage did not reach that figure.
 
 .. table:: Runs
 
-   ===== ========= ========= =========== ========== ========= ========= ========= ====== ==========
-   Run   RTL       Variant   Stage       WNS ps     TNS ps    Hold ps   Overflow  DRC    Area um2
-   ===== ========= ========= =========== ========== ========= ========= ========= ====== ==========
-   1     279bbdf   l8        synthesis   -          -         -         -         -      19,064
-   2     279bbdf   l6        synthesis   -          -         -         -         -      18,649
-   3     279bbdf   l8        3_4 (3_5    -83.8      -360.1    -         -         -      -
+   ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
+   Run   RTL       Variant   Stage       WNS ps     TNS ps    Hold ps   Overflow  DRC     Area um2
+   ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
+   1     279bbdf   l8        synthesis   -          -         -         -         -       19,064
+   2     279bbdf   l6        synthesis   -          -         -         -         -       18,649
+   3     279bbdf   l8        3_4 (3_5    -83.8      -360.1    -         -         -       -
                              failed)
-   4     fd635b3   l8        3_5         +32.3      0         -14.4     -         -      20,414
-   5     11d6296   head      3_5         +32.3      0         -14.4     -         -      20,414
-   6     279bbdf   base      global      -85.3      -4,625    -         26,076    -      -
+   4     fd635b3   l8        3_5         +32.3      0         -14.4     -         -       20,414
+   5     11d6296   head      3_5         +32.3      0         -14.4     -         -       20,414
+   6     279bbdf   base      global      -85.3      -4,625    -         26,076    -       -
                              route trial
-   7     fd635b3   pilot     global      -22.5      -398      -         3,629     -      20,403
+   7     fd635b3   pilot     global      -22.5      -398      -         3,629     -       20,403
                              route trial
-   8     fd635b3   pilot2    global      -          -         -         6,127     -      20,393
+   8     fd635b3   pilot2    global      -          -         -         6,127     -       20,393
                              route trial
-   9     fd635b3   pilot     4_1 (CTS    -104.7     -80,687   -197.3    -         -      -
+   9     fd635b3   pilot     4_1 (CTS    -104.7     -80,687   -197.3    -         -       -
                              failed)
-   10    fd635b3   cts       4_cts       +1.9       0         +2.6      -         -      -
-   11    d8b22d1   base      4_cts       -26.9      -29       met       -         -      -
-   12    fd635b3   cts2      4_cts       +1.0       0         +6.7      -         -      -
-   13    d8b22d1   cts3      4_cts       +0.8       0         met       -         -      -
-   14    d8b22d1   base      5_1 global  -          -         -         0         -      -
+   10    fd635b3   cts       4_cts       +1.9       0         +2.6      -         -       -
+   11    d8b22d1   base      4_cts       -26.9      -29       met       -         -       -
+   12    fd635b3   cts2      4_cts       +1.0       0         +6.7      -         -       -
+   13    d8b22d1   cts3      4_cts       +0.8       0         met       -         -       -
+   14    d8b22d1   base      5_1 global  -          -         -         0         -       -
                              route
                              (stopped)
-   15    d8b22d1   cts4      4_cts       +7.0       0         +9.7      -         -      -
-   16    d8b22d1   cts4      5_1 global  -          -         -         197       -      -
+   15    d8b22d1   cts4      4_cts       +7.0       0         +9.7      -         -       -
+   16    d8b22d1   cts4      5_1 global  -          -         -         197       -       -
                              route
                              (stopped)
-   17    d8b22d1   base      5_2 first   -1,418.5   -829,517  -196.3    254       94,768 -
+   17    d8b22d1   base      5_2 first   -1,418.5   -829,517  -196.3    254       94,768  -
                              DRT
                              iteration
                              (stopped)
-   ===== ========= ========= =========== ========== ========= ========= ========= ====== ==========
+   18    d8b22d1   base      6_final     -1,968.6   -1.525e6  +1.3      254       303,747 -
+                             (ECO, two
+                             DRT
+                             iterations)
+   ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
 
@@ -89,3 +93,7 @@ Records:
   timing is read with global-route parasitics, before any repair of the detours, and its DRC
   column is the detailed router's count after its first iteration. It was stopped at the end of
   the session in the second iteration of detailed routing.
+- Run 18: routed-pass.rst, section 5, ``make signoff NUM_CORES=11`` from run 17's global route:
+  two detailed-route iterations (40,917 violations), the ECO (setup -266.6 ps before its route,
+  3,523 hold buffers), one ECO route iteration (303,747 violations), fill, final report and GDS.
+  The ``signoff run`` after it was stopped at the end of the session, after 13 checks.

@@ -163,3 +163,82 @@ spread over the column height (the collector and merge registers of threads 8 to
 along region E that face the crossbar's bands in region W), and judged at global route by the
 overflow left after 5 and 10 iterations and by the slew misses with global-route parasitics. The
 detailed route and the ECO then run from that placement.
+
+5 Run 18: the flow end to end
+=============================
+
+Run 18 is ``make signoff NUM_CORES=11`` in the kept build of run 17, at the flow of the commit
+that adds ``flow/route.mk``. It started at detailed routing from run 17's global route (the
+clock-tree and global-route stamps were saved again after ``backend.mk`` moved the detailed-route
+setting into ``route.mk``, which changes no setting that those stages read). The flow ran to the
+GDS; the ``signoff run`` that follows was stopped at the end of the session, so its verdict, the
+own checks and the views of the routed design have not run.
+
+Detailed route, two iterations (``DETAILED_ROUTE_END_ITERATION = 1`` ends at iteration 1,
+counted from 0), 8,569 s with 11 threads::
+
+   [INFO DRT-0199]   Number of violations = 94768.
+   [INFO DRT-0199]   Number of violations = 40917.
+
+ECO on the routed database (``flow/eco.tcl``), SS and FF with extracted parasitics::
+
+   ECO before repair, extracted parasitics
+   worst slack max -1618.0
+   worst slack min -242.3
+   tns max -1470277.5
+   [INFO RSZ-0038] Inserted 474 buffers in 825 nets.          (31 s)
+   final ... -266.639  ...  -607321.3                          (setup repair, 2,034 s)
+   [INFO RSZ-0032] Inserted 3523 hold buffers.                (255 s, worst -3.5 ps left)
+   ECO: 8527 cells added, 2999 existing cells resized or moved, 15124 nets to route again
+   [INFO DRT-0199]   Number of violations = 303747.           (one iteration, 6,484 s)
+
+The ECO's single detailed-route iteration over the 15,124 changed nets left 303,747 violations,
+seven times the count it started from: in this crowding, new cells and wires cannot be routed in
+one iteration. The final report (``6_report.json``, extracted parasitics, after the ECO):
+
+::
+
+   finish__timing__setup__ws   -1968.58
+   finish__timing__setup__tns  -1.52456e+06
+   finish__timing__hold__ws    1.33671
+
+The routed picture below is the flow's own final routing image, scaled down; the white crosses
+are the detailed router's violation markers.
+
+.. image:: crf_routed.png
+
+The part of ``signoff run signoff/crf.toml`` that ran before the stop, on the final database and
+GDS of run 18:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+
+The checks not yet reached (rtl, gatesim, routing, drc, lvs, power, ir, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record) have no
+verdict from this run. With the router's violations and the setup slack above, routing, drc and
+slack would fail.
+
+6 Placement trial: keep-outs beside the SRAM pin bands
+======================================================
+
+Each SRAM has its 256 read-data and 256 write-data pins on every M4 track of its pin edge, in two
+bands of 12.3 um (the kit's LEF), and the crossing nets peak where the upper macros' write-data
+bands lie (y 73 to 86 um). A count of the crossing nets on run 17's placement gave 889 nets, 216
+of them between y 80 and 90 um and 176 between 70 and 80 (about 148 M6 tracks in 10 um). A trial
+in a separate build put placement blockages beside the pin bands of all eight macros. With the
+blockage starting at the macro edge, detailed placement failed (DPL-0033), since the rows' end caps
+stand inside it; a second trial, starting the blockage 2.7 um from the edge, was stopped at the
+end of the session before placement ended. Neither gave a figure.

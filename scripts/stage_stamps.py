@@ -83,9 +83,10 @@ clock_period.txt                                            constraints/crf_func
 5_1_grt.sdc                                                 flow/grt_pre.tcl
 (route.guide)
 
-5_2_route.odb                 5_1_grt.odb
+5_2_route.odb                 5_1_grt.odb                   flow/route.mk
 
 5_3_fillcell.odb              5_2_route.odb                 flow/eco.tcl
+                                                            flow/route.mk
 
 5_route.odb                   5_3_fillcell.odb
 

@@ -13,10 +13,14 @@ row.
 
 The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
-118.800 um. The flow has placed it, built the clock tree and routed it globally (run 17). Its
-first detailed route had not converged when the session ended, so the ECO, GDS and the whole
-`signoff run` of the routed design are the open part of the first full pass
-(`runs/routed-pass.rst`).
+118.800 um. The flow has run once from synthesis to GDS (run 18, `make signoff NUM_CORES=11`):
+two detailed-route iterations, the ECO, one ECO route iteration, fill, the final report and the
+GDS. The design is dirty: 303,747 detailed-route violations and -1,968.6 ps of setup slack at SS
+after the ECO. The `signoff run` after the flow was stopped at the end of the session after 13 of
+its checks, so its verdict, the own checks and the views of the routed design have not run
+(`runs/routed-pass.rst`, section 5).
+
+![crf routed (run 18), the flow's routing image; white crosses are violation markers](runs/crf_routed.png)
 
 ## Targets and results
 
@@ -27,16 +31,16 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session; -1,418.5 ps with global-route parasitics before any repair of the detours (run 17) | run 15 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session; -1,418.5 ps with global-route parasitics before any repair of the detours (run 17); -1,968.6 ps (TNS -1,524.6 ns) in the final report after the ECO, extracted parasitics (run 18) | run 15, run 18 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers; -196.3 ps with global-route parasitics (run 17) | run 15 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers; -196.3 ps with global-route parasitics (run 17); +1.3 ps in the final report after 3,523 ECO hold buffers (run 18) | run 15, run 18 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations (31 minutes), left to detailed routing, whose first iteration left 94,768 violations | run 17 |
+| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations (31 minutes), left to detailed routing: 94,768 violations after its first iteration, 40,917 after its second, 303,747 after the ECO's route of 15,124 changed nets | runs 17 and 18 |
 | SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
 | Clock insertion delay | 350 ps at SS | 324.1 ps (run 13: 363.9 ps) | run 15 |
 | Clock skew, SRAMs included | 80 ps at SS | 55.5 ps (run 13: 88.8 ps) | run 15 |
@@ -49,7 +53,7 @@ rests on the kit's typical-only SRAM view.
 | Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck`, `d8b22d1` |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 100% | `make bench` at `7629746` |
 | Coverage | 90% of lines and branches | 100% of 526 lines and 197 branches | `make bench` at `7629746` |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not yet | |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not yet: `signoff run` on run 18's GDS stopped after 13 checks (lock, placement, size, grid, design, structure, macros, bench, coverage, crossings, equiv, mutants pass; antenna N/A); routing, drc and slack would fail on the violations and slack above | run 18 |
 
 ## Test command
 
@@ -104,20 +108,20 @@ and run 15's byte for byte. Run 17 ran global and detailed routing with 13
 
 ## Open items
 
-- Detailed routing of run 17 had run one of its 40 iterations (60 minutes, 94,768 violations
-  left, mostly end-of-line keep-out, shorts and spacing on M2 to M4) when the session ended and the run
-  was stopped. The ECO ahead of fill (`flow/eco.tcl`), fill, the GDS, the routed figures, the
-  views from an extracted SPEF, and a whole `signoff run` of the routed design have not run, so
-  routing, antenna, timing, power, IR, DRC and LVS results are unknown, not pending, and
-  `make signoff` has not run end to end. The ECO's repair, legalization and net comparison ran
-  once on run 15's clock-tree database with placement parasitics; its extraction, incremental
-  global route and detailed route have not run.
-- Global routing leaves 254 overflows after 20 congestion iterations over the hot spot at column
-  C's pin edge and the north strip above the central columns, and its detours cost 1.4 ns of
-  setup slack with global-route parasitics (2,406 pins over the 320 ps slew limit, up to 2.8 ns)
-  before any repair (`runs/routed-pass.rst`). The ECO is to repair them on the routed database.
-  Spreading the crossing buses over the column height is the floorplan change that removes the
-  cause, and needs a new placement.
+- `make signoff` ran its flow end to end once (run 18), dirty: the flow stops the detailed router
+  after two iterations (`flow/route.mk`, 40,917 violations left) and the ECO's route after one,
+  which left 303,747 violations on the 15,124 nets that the ECO changed and their neighbours.
+  Setup slack at SS after the ECO is -1,968.6 ps (TNS -1,524.6 ns). The `signoff run` after the
+  flow was stopped at the end of the session after 13 checks, so rtl, gatesim, routing, drc, lvs,
+  power, ir, timing and the project checks have no verdict on the routed design; the own checks
+  (scan shift, four-state, clock, layout, views, view check, row check) and the hand-off views
+  have not run on it, and `runs/signoff.csv` has not been recorded.
+- The crowding at the SRAM pin edges and over the central columns is the cause of both the
+  router's counts and the detours. Each SRAM has 256 read-data and 256 write-data pins on every
+  M4 track of its pin edge, and 889 nets cross the central columns, 216 of them within
+  10 um (about 148 M6 tracks). A placement trial with keep-outs beside the pin bands had not
+  given a figure when the session ended (`runs/routed-pass.rst`, section 6). Spreading the
+  crossing buses and giving the pin bands room to escape needs a new placement.
 - The collector-to-lane-result skew of run 15's tree, which run 17 builds again unchanged, is
   20.5 ps against 20 at the clock-tree stage.
 - The last-row load mutant of `crf_issue` is set aside by `signoff` without proof in the default
