@@ -145,15 +145,20 @@ ci: test ci-flow early
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every check runs even after a failure, and the target fails if any did.
-OWN_CHECKS = xcheck scan-sim clock-check layout-check views view-check row-check
+# The own checks run beside `signoff run`, whose output goes to a log that is
+# printed once it ends. SIGNOFF_ARGS passes options such as -j or --record.
+OWN_CHECKS   = xcheck scan-sim clock-check layout-check views view-check row-check
+SIGNOFF_ARGS ?= -j 8
+SIGNOFF_LOG   = $(CURDIR)/build/signoff_run.log
 
 .PHONY: signoff
 
 signoff: flow
 	status=0; \
-	signoff run signoff/crf.toml || status=1; \
+	signoff run signoff/crf.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAIL"; status=1; }; \
 	done; \
+	wait $$pid || { echo "make signoff: signoff run FAIL"; status=1; }; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
-

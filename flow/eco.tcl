@@ -9,8 +9,9 @@
 #   3. legalize only the new and resized cells, every other cell locked;
 #   4. drop the wires of each net whose pins changed or moved, route those
 #      nets globally and then in detail, and repair antennas as the flow does.
-# Repair after global routing is skipped in this flow (backend.mk), so this
-# round is where the routed detours are first repaired.
+# The detours are first repaired on global-route parasitics, ahead of the
+# detailed router (grt_repair.tcl); this round is for the misses left after
+# detailed routing. route.mk switches it on and off (CRF_ECO).
 
 # ----------------------------------------------------------------------------
 # Extraction session
@@ -29,6 +30,11 @@ if {[info exists ::env(CRF_EXTRACT_DB)]} {
 # ----------------------------------------------------------------------------
 # ECO round
 # ----------------------------------------------------------------------------
+if {!$::env(CRF_ECO)} {
+  puts "eco.tcl: ECO on the routed database switched off (CRF_ECO = 0, route.mk)"
+  return
+}
+
 proc crf_eco_report {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 1

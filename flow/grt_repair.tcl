@@ -1,0 +1,96 @@
+# ============================================================================
+# grt_repair.tcl: Quinebaug-CRF timing repair on global-route parasitics
+# ============================================================================
+# Sourced ahead of the detailed router (PRE_DETAIL_ROUTE_TCL) on the global
+# route, with the SDC that the flow wrote after it. One round, in the order of
+# the flow's own repair after global routing:
+#   1. time both corners with parasitics estimated from the global routes;
+#   2. repair slew and capacitance, legalize, route the changed nets again;
+#   3. repair setup and hold, legalize, route the changed nets again.
+# Only new and resized cells move in each legalization. The global-route
+# stage keeps its overflow (backend.mk), so each incremental route is allowed
+# to keep it too. The detailed router then routes the repaired netlist.
+#
+# The global-route stage runs no repair (SKIP_INCREMENTAL_REPAIR = 1, see
+# grt_pre.tcl), so that a change here reruns the flow from detailed routing
+# and not the 30-minute global route.
+
+if {!$::env(CRF_GRT_REPAIR)} {
+  puts "grt_repair.tcl: repair on global-route parasitics switched off (CRF_GRT_REPAIR = 0)"
+  return
+}
+
+proc crf_grt_report {label} {
+  puts "GRT repair $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Legalize the new and resized cells with every other cell locked, and route
+# the nets that this changed.
+proc crf_grt_legalize {block masters label} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
+  puts "GRT repair $label: [expr {[llength [$block getInsts]] - [llength $locked]}]\
+        cells added or resized"
+}
+
+proc crf_grt_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc crf_grt_repair {} {
+  set block [ord::get_db_block]
+  if {![grt::have_routes]} {
+    error "grt_repair.tcl: the database holds no global routes"
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  log_cmd estimate_parasitics -global_routing
+  crf_grt_report "before repair, global-route parasitics"
+
+  set masters [crf_grt_masters $block]
+  repair_design_helper
+  crf_grt_legalize $block $masters design
+
+  log_cmd estimate_parasitics -global_routing
+  crf_grt_report "after repair_design, global-route parasitics"
+
+  set masters [crf_grt_masters $block]
+  log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
+    -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(CRF_HOLD_MARGIN) \
+    -setup_margin $::env(CRF_SETUP_MARGIN) -verbose
+  crf_grt_legalize $block $masters timing
+
+  log_cmd estimate_parasitics -global_routing
+  crf_grt_report "after repair, global-route parasitics"
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+}
+
+crf_grt_repair
