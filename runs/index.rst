@@ -50,6 +50,14 @@ included. A dash means that the stage did not reach that figure.
                              (ECO, two
                              DRT
                              iterations)
+   19    d8b22d1   base      6_final     -352.2     -1.249e6  -111.9    254       252,550 21,782
+                             (repair at
+                             GR, one DRT
+                             iteration)
+   20    d8b22d1   keepout   global      -814.3     -589,009  -118.3    123       -       -
+                             route trial
+   21    d8b22d1   cugr      CUGR global -797.9     -389,619  -80.0     -         -       -
+                             route trial
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -93,7 +101,17 @@ Records:
   timing is read with global-route parasitics, before any repair of the detours, and its DRC
   column is the detailed router's count after its first iteration. It was stopped at the end of
   the session in the second iteration of detailed routing.
-- Run 18: routed-pass.rst, section 5, ``make signoff NUM_CORES=11`` from run 17's global route:
+- Run 18: routed-pass.rst, section 7, ``make signoff NUM_CORES=11`` from run 17's global route:
   two detailed-route iterations (40,917 violations), the ECO (setup -266.6 ps before its route,
   3,523 hold buffers), one ECO route iteration (303,747 violations), fill, final report and GDS.
   The ``signoff run`` after it was stopped at the end of the session, after 13 checks.
+- Run 19: signoff-pass.rst, ``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8 --record"`` from an
+  empty build on a new machine: synthesis to the clock tree with 8 threads, the same global route
+  as run 17, repair on global-route parasitics ahead of the detailed router, one detailed-route
+  iteration, no ECO, fill, final report, GDS, then ``signoff run`` (SIGNOFF FAIL: routing, drc,
+  lvs, slack, clocks and electrical fail, 22 checks pass) and the own checks (clock-check fails,
+  the rest pass). Its timing is the final report's, with extracted parasitics; its DRC column is
+  the router's count after its one iteration.
+- Runs 20 and 21: signoff-pass.rst, section 7. Run 20 is run 19's flow with keep-outs beside the
+  SRAM pin bands, in a separate build; run 21 is a CUGR global route of run 19's clock-tree
+  database outside the flow. Timing with global-route parasitics, before repair.

@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   routed-pass.rst: the routed pass of crf, runs 16 and 17
+   routed-pass.rst: the routed pass of crf, runs 16 to 18
    ============================================================================
 
 ====================================
-Run record: routed pass (runs 16-17)
+Run record: routed pass (runs 16-18)
 ====================================
 
 Run 17 is ``make signoff NUM_CORES=13`` in a fresh clone, on the frozen RTL (``d8b22d1``) and the
@@ -164,7 +164,7 @@ along region E that face the crossbar's bands in region W), and judged at global
 overflow left after 5 and 10 iterations and by the slew misses with global-route parasitics. The
 detailed route and the ECO then run from that placement.
 
-5 Run 18: the flow end to end
+7 Run 18: the flow end to end
 =============================
 
 Run 18 is ``make signoff NUM_CORES=11`` in the kept build of run 17, at the flow of the commit
@@ -231,7 +231,7 @@ slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, 
 verdict from this run. With the router's violations and the setup slack above, routing, drc and
 slack would fail.
 
-6 Placement trial: keep-outs beside the SRAM pin bands
+8 Placement trial: keep-outs beside the SRAM pin bands
 ======================================================
 
 Each SRAM has its 256 read-data and 256 write-data pins on every M4 track of its pin edge, in two

@@ -13,14 +13,15 @@ row.
 
 The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
-118.800 um. The flow has run once from synthesis to GDS (run 18, `make signoff NUM_CORES=11`):
-two detailed-route iterations, the ECO, one ECO route iteration, fill, the final report and the
-GDS. The design is dirty: 303,747 detailed-route violations and -1,968.6 ps of setup slack at SS
-after the ECO. The `signoff run` after the flow was stopped at the end of the session after 13 of
-its checks, so its verdict, the own checks and the views of the routed design have not run
-(`runs/routed-pass.rst`, section 5).
+118.800 um. `make signoff` has run end to end on the full design from an empty build (run 19):
+the flow to GDS, with timing repaired on global-route parasitics ahead of one detailed-route
+iteration, then `signoff run` and every own check. Sign-off's verdict is SIGNOFF FAIL: 22 checks
+pass, and routing, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending`
+with its figures. The design is dirty: 252,550 detailed-route violations after the router's
+first iteration, setup -352.2 ps at SS and hold -114.3 ps at FF, and a clock tree skewed by the
+global router's detours (`runs/signoff-pass.rst`).
 
-![crf routed (run 18), the flow's routing image; white crosses are violation markers](runs/crf_routed.png)
+![crf routed (run 19), the flow's routing image; white crosses are violation markers](runs/crf_routed.png)
 
 ## Targets and results
 
@@ -31,29 +32,30 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session; -1,418.5 ps with global-route parasitics before any repair of the detours (run 17); -1,968.6 ps (TNS -1,524.6 ns) in the final report after the ECO, extracted parasitics (run 18) | run 15, run 18 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 15); -1,418.5 ps with global-route parasitics, -224.6 ps after the repair on them; -352.2 ps (8,935 endpoints, TNS -1,252 ns) in `signoff`'s slack check on the routed design, extracted parasitics (run 19) | run 15, run 19 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers; -196.3 ps with global-route parasitics (run 17); +1.3 ps in the final report after 3,523 ECO hold buffers (run 18) | run 15, run 18 |
-| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis | run 11 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 15); -196.3 ps with global-route parasitics, -117.5 ps after the repair on them; -114.3 ps (105 endpoints) in `signoff`'s slack check, the capture clock late by the tree's detours (run 19) | run 15, run 19 |
+| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations (31 minutes), left to detailed routing: 94,768 violations after its first iteration, 40,917 after its second, 303,747 after the ECO's route of 15,124 changed nets | runs 17 and 18 |
-| SLVT share | at most 35% of cells | 11.98% of 59,358 cells after the clock tree | run 13 |
-| Clock insertion delay | 350 ps at SS | 324.1 ps (run 13: 363.9 ps) | run 15 |
-| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps (run 13: 88.8 ps) | run 15 |
-| Port registers from the mean arrival | within 30 ps | 17.2 ps (run 13: 40.9 ps) | run 15 |
-| Collector to lane result skew | under 20 ps | 20.5 ps, 0.5 ps over (run 13: 19.4 ps) | run 15 |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | not yet on the routed design | |
-| Liberty views against extracted timing | within 10 ps | late and early views within 0.1 ps at SS, TT and FF (placement parasitics, no extracted SPEF yet) | run 15 |
-| Two-instance row at SS and FF | setup and hold met | met: worst setup 694.0 ps (SS), worst hold 159.0 ps at SS and 72.2 ps at FF on `pass`, hold from the early views (placement parasitics) | run 15 |
-| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops | run 13 |
-| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck`, `d8b22d1` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 100% | `make bench` at `7629746` |
-| Coverage | 90% of lines and branches | 100% of 526 lines and 197 branches | `make bench` at `7629746` |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not yet: `signoff run` on run 18's GDS stopped after 13 checks (lock, placement, size, grid, design, structure, macros, bench, coverage, crossings, equiv, mutants pass; antenna N/A); routing, drc and slack would fail on the violations and slack above | run 18 |
+| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations, left to detailed routing: 252,550 violations after its one iteration on the repaired netlist; `signoff`: 111,140 rule markers, 69,238 traced shorts, 0 opens. Keep-outs beside the SRAM pin bands halved the overflow in a trial (run 20: 123) | runs 19 and 20 |
+| SLVT share | at most 35% of cells | 11.43% of 66,899 cells in the routed design | run 19 |
+| Clock insertion delay | 350 ps at SS | 324.1 ps on placement estimates (run 15); 635.3 ps with the routed tree's extracted parasitics (run 19) | run 15, run 19 |
+| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps on placement estimates (run 15); 329.2 ps routed (run 19) | run 15, run 19 |
+| Port registers from the mean arrival | within 30 ps | 17.2 ps on placement estimates (run 15); 153.9 ps routed, and 144.8 ps in `signoff`'s clocks check (run 19) | run 15, run 19 |
+| Collector to lane result skew | under 20 ps | 20.5 ps on placement estimates (run 15); 264.7 ps routed (run 19) | run 15, run 19 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 10.2 mV (1.62%), `signoff`'s ir check with ideal supplies on the M7 pins | run 19 |
+| Liberty views against extracted timing | within 10 ps | late and early views within 0.3 ps at SS, TT and FF of the routed design's extracted SPEF | run 19 |
+| Two-instance row at SS and FF | setup and hold met | met with the routed views: worst setup 703.6 ps at SS and 936.7 ps at FF, worst hold 190.9 ps at SS and 100.0 ps at FF, on `pass` | run 19 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 19 |
+| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 19 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 100% | run 19 |
+| Coverage | 90% of lines and branches | 100% of lines and branches (526 and 197 at `7629746`) | run 19, CI |
+| Power | no target | 53.0 mW on the bench's workload at SS, 34.7 mW of it the SRAMs', an estimate from their views | run 19 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc (9,486 markers on 65 of 325 windows), lvs (1,207 shorts), slack, clocks and electrical (1,180 slew misses at SS) fail; 22 checks pass; antenna N/A (no rules in the kit) | run 19 |
 
 ## Test command
 
@@ -88,8 +90,10 @@ Verilator 5, Icarus Verilog 13, OpenSTA (`sta`) and Python 3 with pytest (Debian
 `python3-pytest`, which `.ci/run` installs). Only SIGNOFF PASS from `signoff` counts as signed
 off. The flow is set to 8 threads (`NUM_CORES` in `flow/config.mk`), and repeats exactly at a fixed
 thread count: run 17's synthesis, floorplan, placement and clock tree, made with 8, equal run 11's
-and run 15's byte for byte. Run 17 ran global and detailed routing with 13
-(`make signoff NUM_CORES=13`).
+and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
+global routing and everything after it with 12 (`make signoff NUM_CORES=12`). `make signoff` runs
+`signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
+checks, and prints its log when both are done.
 
 ## Layout of the repository
 
@@ -108,22 +112,27 @@ and run 15's byte for byte. Run 17 ran global and detailed routing with 13
 
 ## Open items
 
-- `make signoff` ran its flow end to end once (run 18), dirty: the flow stops the detailed router
-  after two iterations (`flow/route.mk`, 40,917 violations left) and the ECO's route after one,
-  which left 303,747 violations on the 15,124 nets that the ECO changed and their neighbours.
-  Setup slack at SS after the ECO is -1,968.6 ps (TNS -1,524.6 ns). The `signoff run` after the
-  flow was stopped at the end of the session after 13 checks, so rtl, gatesim, routing, drc, lvs,
-  power, ir, timing and the project checks have no verdict on the routed design; the own checks
-  (scan shift, four-state, clock, layout, views, view check, row check) and the hand-off views
-  have not run on it, and `runs/signoff.csv` has not been recorded.
-- The crowding at the SRAM pin edges and over the central columns is the cause of both the
-  router's counts and the detours. Each SRAM has 256 read-data and 256 write-data pins on every
-  M4 track of its pin edge, and 889 nets cross the central columns, 216 of them within
-  10 um (about 148 M6 tracks). A placement trial with keep-outs beside the pin bands had not
-  given a figure when the session ended (`runs/routed-pass.rst`, section 6). Spreading the
-  crossing buses and giving the pin bands room to escape needs a new placement.
-- The collector-to-lane-result skew of run 15's tree, which run 17 builds again unchanged, is
-  20.5 ps against 20 at the clock-tree stage.
+- `make signoff` ran end to end once (run 19) and failed: routing, drc, lvs, slack, clocks and
+  electrical in `signoff`, and `clock-check` among the own checks. Each miss stands in
+  `signoff/pending` with its figures; the own check's rows have keys of the project's own
+  (`own:clock-check:*`). The pass is dirty by setting: the detailed router stops after its first
+  iteration (`flow/route.mk`, 252,550 violations left) and the ECO on the routed database is
+  switched off (`CRF_ECO = 0`), so that the flow and the sign-off fit into one session.
+- The global router detours the clock nets around the crowding. The tree, balanced on placement
+  estimates (insertion 324.1 ps, skew 55.5 ps), reads 635.3 ps of insertion and 329.2 ps of
+  skew once routed, and the hold misses (-114.3 ps at FF) are the capture clock's lateness
+  (`runs/signoff-pass.rst`, section 2). The clock nets need routing ahead of the signals.
+- The crowding at the SRAM pin edges and over the central columns is the cause of the router's
+  counts and of the detours. Each SRAM has 256 read-data and 256 write-data pins on every M4
+  track of its pin edge. Keep-outs from 2.7 to 7.0 um beyond the pin bands (run 20, a trial in
+  a separate build) halved the global-route overflow and, after the same repair, left hold at
+  -6.7 ps and setup at -167.4 ps with global-route parasitics, against -117.5 and -224.6 ps in
+  run 19. They are not yet in the flow, and `scripts/check_floorplan.tcl` plans no placement
+  blockage besides the halos, so the layout check would fail on them until the plan names them.
+- Why the detailed router's first iteration left 252,550 violations on run 19's repaired netlist,
+  against 94,768 on run 17's unrepaired one, was not traced.
+- The DRC deck of `signoff` ran on 65 of the die's 325 windows (its sampling); the other windows
+  are not judged in run 19.
 - The last-row load mutant of `crf_issue` is set aside by `signoff` without proof in the default
   draw. `scripts/prove_last_load.tcl` compares `crf_core` with and without it: the bounded check
   passes and the proof fails on a mutant that drops a real load, but its induction had not ended
@@ -132,7 +141,8 @@ and run 15's byte for byte. Run 17 ran global and detailed routing with 13
   and `7629746` beside a routing run), over its 20-minute aim, because timing- and routability-driven
   global placement alone takes 16 to 20. The ring test's million discarded writebacks add 7 s
   on the RTL, and in `signoff`'s gate-level check 52 s a run on the synthesized netlist and about
-  590 s on the clock-tree netlist, which took that check to 32 minutes with 2 threads.
+  590 s on the clock-tree netlist, which took that check to 32 minutes with 2 threads. In run 19
+  (`-j 8`, routed netlist) it ended 1,498 s after the run began.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
