@@ -193,6 +193,19 @@ func. Half of the DRC deck's judged markers (4,671 of 9,486) lie in region E bel
 between the pin edges of columns C and D. Each failed check stands in ``signoff/pending`` with its
 figures.
 
+A second ``signoff run signoff/crf.toml -j 8`` on the same database and GDS, after
+``signoff/pending`` was written, read the pending rows and compared its figures with
+``runs/signoff.csv``:
+
+::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN crf (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That run was started by ``make -n signoff``, which runs a recipe line that calls ``$(MAKE)``
+even in a dry run; the flow's sub-make and the own checks ran dry, and ``signoff run`` ran in full.
+
 6 Own checks and views
 ======================
 

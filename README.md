@@ -17,7 +17,8 @@ derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239
 the flow to GDS, with timing repaired on global-route parasitics ahead of one detailed-route
 iteration, then `signoff run` and every own check. Sign-off's verdict is SIGNOFF FAIL: 22 checks
 pass, and routing, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending`
-with its figures. The design is dirty: 252,550 detailed-route violations after the router's
+with its figures; with those rows in place, a second `signoff run` on the same GDS reads SIGNOFF
+OPEN. The design is dirty: 252,550 detailed-route violations after the router's
 first iteration, setup -352.2 ps at SS and hold -114.3 ps at FF, and a clock tree skewed by the
 global router's detours (`runs/signoff-pass.rst`).
 
