@@ -103,7 +103,7 @@ VIEWS      = $(CURDIR)/build/views/$(FLOW_VARIANT)
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 VIEW_ARGS  = CRF_VIEWS=$(VIEWS) CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
 
-.PHONY: views view-check row-check
+.PHONY: views view-check row-check bad-inputs
 
 views:
 	for view in SS TT FF abstract; do \
@@ -123,6 +123,11 @@ row-check:
 	status=0; for view in SS FF; do \
 	  CRF_VIEW=$$view CRF_VIEWS=$(VIEWS) sta -no_splash -exit scripts/row_check.tcl || status=1; \
 	done; exit $$status
+
+# xcheck, scan-sim and row-check, each on a bad input made from the good one;
+# passes only if all three fail there (after scan-sim and views).
+bad-inputs:
+	PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) bash scripts/bad_inputs.sh
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -147,7 +152,7 @@ ci: test ci-flow early
 # Every check runs even after a failure, and the target fails if any did.
 # The own checks run beside `signoff run`, whose output goes to a log that is
 # printed once it ends. SIGNOFF_ARGS passes options such as -j or --record.
-OWN_CHECKS   = xcheck scan-sim clock-check layout-check views view-check row-check
+OWN_CHECKS   = xcheck scan-sim clock-check layout-check views view-check row-check bad-inputs
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_LOG   = $(CURDIR)/build/signoff_run.log
 

@@ -231,6 +231,27 @@ even in a dry run; the flow's sub-make and the own checks ran dry, and ``signoff
 The clock-check misses are the tree's detours of section 2, measured with the extracted
 parasitics; each stands in ``signoff/pending`` under a key of the project's own.
 
+Each own check has been seen to fail on a bad input. clock-check fails on the real tree here (and
+on run 13's), layout-check failed on run 13's database (``netlist/names``), and view-check on a
+view with one arc moved by 20 ps (``routed-pass.rst``, section 4). ``make bad-inputs``
+(``scripts/bad_inputs.sh``), run after run 19's ``make signoff`` on its final database, scan
+netlist and views, makes a bad input for each of the other three and passes only if each check
+fails there:
+
+::
+
+   bad_inputs: PASS  xcheck failed its bad input: xcheck: FAIL: 4735 misses, run incomplete
+   bad_inputs: PASS  scan-sim failed its bad input: scan_shift: FAIL: ...
+                     (chain 3: measured none, 129 errors; the other 8 chains pass)
+   bad_inputs: PASS  row-check failed its bad input: FAIL  row FF: 1 of 8 links fail
+                     (link_pass_data hold -81.8 ps)
+
+The bad inputs are the RTL with the export valid register's reset removed, the scan netlist with
+the scan input of chain 3's 500th flop tied low, and the FF early view with 200 ps more hold on
+``pass_in_data[0]``. With that hold step set to 0 the script fails (``row-check passed its bad
+input``). ``make signoff`` runs it after the row check from now on; run 19's ``make signoff``
+did not include it.
+
 7 Trials beside run 19
 ======================
 
