@@ -54,8 +54,9 @@ included. A dash means that the stage did not reach that figure.
                              (repair at
                              GR, one DRT
                              iteration)
-   20    d8b22d1   keepout   global      -814.3     -589,009  -118.3    123       -       -
-                             route trial
+   20    d8b22d1   keepout   6_final     -271.9     -667,612  -17.4     123       230,277 21,529
+                             trial (no
+                             sign-off)
    21    d8b22d1   cugr      CUGR global -797.9     -389,619  -80.0     -         -       -
                              route trial
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
@@ -113,5 +114,6 @@ Records:
   the rest pass). Its timing is the final report's, with extracted parasitics; its DRC column is
   the router's count after its one iteration.
 - Runs 20 and 21: signoff-pass.rst, section 7. Run 20 is run 19's flow with keep-outs beside the
-  SRAM pin bands, in a separate build; run 21 is a CUGR global route of run 19's clock-tree
-  database outside the flow. Timing with global-route parasitics, before repair.
+  SRAM pin bands, in a separate build, taken to the final report (no sign-off run); its row gives
+  the final report's figures. Run 21 is a CUGR global route of run 19's clock-tree database
+  outside the flow, timed with global-route parasitics.

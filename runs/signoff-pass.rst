@@ -285,7 +285,25 @@ The keep-outs halve the global router's overflow and take 604 ps off the worst s
 78 ps off the worst hold miss before repair; after the same repair, hold is within 6.7 ps of
 met and setup within 167.4 ps, against 117.5 and 224.6 ps in run 19. The layout check in
 ``scripts/check_floorplan.tcl`` plans no placement blockage besides the halos
-(``keepout/blockages``), so it fails on this floorplan until the plan names the keep-outs. CUGR's
+(``keepout/blockages``), so it fails on this floorplan until the plan names the keep-outs. Run 20 then went through run 19's back end in its own build (``make flow NUM_CORES=12``, the
+repair inside the flow giving the same figures as the session outside it), without a sign-off run:
+
+.. table:: Final report of runs 19 and 20, extracted parasitics
+
+   ============================= ============ ============
+   Figure                        Run 19       Run 20
+   ============================= ============ ============
+   Router violations, 1 pass     252,550      230,277
+   Setup ps (SS)                 -352.2       -271.9
+   Setup TNS ns                  -1,248.7     -667.6
+   Hold ps (FF)                  -111.9       -17.4
+   Hold TNS ps                   -457.5       -552.4
+   Clock skew ps (setup)         398.5        341.1
+   Pins over the slew limit      1,180        1,355
+   ============================= ============ ============
+
+The keep-outs take 80 ps off setup, half of its TNS and 94 ps off the worst hold miss, and 9% off
+the router's count; the clock tree is still skewed by its route. CUGR's
 overflow count says that its guides keep most of the crowding instead of detouring around it, so
 its slack is no guide to the detailed route; its guides were not routed in detail.
 

@@ -129,7 +129,8 @@ checks, and prints its log when both are done.
   track of its pin edge. Keep-outs from 2.7 to 7.0 um beyond the pin bands (run 20, a trial in
   a separate build) halved the global-route overflow and, after the same repair, left hold at
   -6.7 ps and setup at -167.4 ps with global-route parasitics, against -117.5 and -224.6 ps in
-  run 19. They are not yet in the flow, and `scripts/check_floorplan.tcl` plans no placement
+  run 19. Through the same back end, the final report read setup -271.9 ps, hold -17.4 ps and
+  230,277 router violations, against -352.2 ps, -111.9 ps and 252,550. They are not yet in the flow, and `scripts/check_floorplan.tcl` plans no placement
   blockage besides the halos, so the layout check would fail on them until the plan names them.
 - Why the detailed router's first iteration left 252,550 violations on run 19's repaired netlist,
   against 94,768 on run 17's unrepaired one, was not traced.
