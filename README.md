@@ -125,13 +125,14 @@ checks, and prints its log when both are done.
   skew once routed, and the hold misses (-114.3 ps at FF) are the capture clock's lateness
   (`runs/signoff-pass.rst`, section 2). The clock nets need routing ahead of the signals.
 - The crowding at the SRAM pin edges and over the central columns is the cause of the router's
-  counts and of the detours. Each SRAM has 256 read-data and 256 write-data pins on every M4
-  track of its pin edge. Keep-outs from 2.7 to 7.0 um beyond the pin bands (run 20, a trial in
-  a separate build) halved the global-route overflow and, after the same repair, left hold at
-  -6.7 ps and setup at -167.4 ps with global-route parasitics, against -117.5 and -224.6 ps in
-  run 19. Through the same back end, the final report read setup -271.9 ps, hold -17.4 ps and
-  230,277 router violations, against -352.2 ps, -111.9 ps and 252,550. They are not yet in the flow, and `scripts/check_floorplan.tcl` plans no placement
-  blockage besides the halos, so the layout check would fail on them until the plan names them.
+  counts and of the detours. Each SRAM has 256 read-data and 256 write-data pins on every M4 track
+  of its pin edge. Keep-outs from 2.7 to 7.0 um beyond the pin bands (run 20, a trial in a
+  separate build) halved the global-route overflow and, after the same repair, left hold at -6.7
+  ps and setup at -167.4 ps with global-route parasitics, against -117.5 and -224.6 ps in run 19.
+  Through the same back end, the final report read setup -271.9 ps, hold -17.4 ps and 230,277
+  router violations, against -352.2 ps, -111.9 ps and 252,550. They are not yet in the flow, and
+  `scripts/check_floorplan.tcl` plans no placement blockage besides the halos, so the layout check
+  would fail on them until the plan names them.
 - Why the detailed router's first iteration left 252,550 violations on run 19's repaired netlist,
   against 94,768 on run 17's unrepaired one, was not traced.
 - The DRC deck of `signoff` ran on 65 of the die's 325 windows (its sampling); the other windows
