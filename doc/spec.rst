@@ -248,6 +248,13 @@ the kit's ICG cells behind the wrapper ``crf_clock_gate``, with the test enable 
 the enable of every gated group with a reset includes that reset. SRAMs, clock gates and
 synchronizers each sit behind a wrapper module.
 
+``scan_en`` reaches about 8,800 pins across the core within the north budget. Once the clock tree
+is built, its buffers are replaced by a tree of its own. The loads are split four ways at the
+medians of x and y until a group holds at most 24, each buffer stands at the centre of what it
+drives, and the top buffer stands beside the port's input buffer. The clock gates' test enables
+get a second tree, because a gate's enable is checked at the gate's own clock pin, which the
+clock reaches about 200 ps ahead of the registers.
+
 8 Floorplan
 ===========
 
@@ -405,6 +412,10 @@ Port budgets outside the macro count from the mean clock arrival at the port reg
 west and east, 563 ps north and 625 ps south on ``clk``, and 3.5 ns for the ring on ``ring_clk``.
 Minimum input and output delays are 0 ps on every port, so each instance holds its own half of a
 west-east link at FF.
+
+``scan_en`` and ``scan_mode`` carry one budget on each clock, and each budget holds for the
+registers and clock gates of its own clock only. Taken across, the ring budget would time the
+core's registers from the ring clock's mean arrival under the one-period bound of the crossings.
 
 Static IR drop within the macro is at most 2% per rail at SS (12.6 mV), with each SRAM taken at
 2 mW, and the chip's M8 and M9 grid takes the remaining 1% of the 3% budget. SLVT cells are at most

@@ -67,6 +67,6 @@ include $(FLOW_DIR)/route.mk
 # Stage inputs
 # ----------------------------------------------------------------------------
 $(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
-                             $(FLOW_DIR)/scan_reorder.tcl
+                             $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_tree.tcl
 $(CRF_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl

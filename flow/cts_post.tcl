@@ -238,6 +238,7 @@ set ::clock_tree_built 1
 source $::env(CRF_SDC_FUNC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] scan_tree.tcl]
 estimate_parasitics -placement
 
 # The copies of each clock gate stand up to 150 um apart, so their shared

@@ -75,6 +75,7 @@ clock_period.txt                                            constraints/crf_func
                               3_place.sdc                   flow/cts_pre.tcl
                                                             flow/cts_post.tcl
                                                             flow/scan_reorder.tcl
+                                                            flow/scan_tree.tcl
 
 4_cts.odb                     4_1_cts.odb
 4_cts.sdc
