@@ -36,9 +36,16 @@ export SETUP_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
 # Candidates are judged after the flow's stock 30 congestion iterations.
 # Overflow left after them is reported and handed on.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                              -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+#
+# The router clears its overflow by detours, and without regard to timing
+# run 27 sent nets of 87 um half-perimeter 742 um round the columns (setup
+# -887 ps before repair). The most critical tenth of the nets is therefore
+# routed first, and layers are assigned by wire resistance, so that long
+# nets climb to M5 to M7 (run 29: -96.8 ps before repair, wire 6% shorter).
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                 -allow_congestion -verbose -critical_nets_percentage 10
+export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 
 # The flow's repair after global routing is skipped. On this floorplan's
 # detours its repair_design took 50 minutes and the incremental global route

@@ -35,6 +35,14 @@ if {!$::env(CRF_ECO)} {
   return
 }
 
+# Changed nets are routed again as the global-route stage routed them.
+proc crf_resistance_aware {} {
+  if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    return -resistance_aware
+  }
+  return {}
+}
+
 proc crf_eco_report {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 1
@@ -136,7 +144,7 @@ proc crf_eco {} {
         [expr {[dict size $masters] - [llength $locked]}] existing cells resized or moved,\
         $changed nets to route again"
 
-  log_cmd global_route -end_incremental -allow_congestion \
+  log_cmd global_route -end_incremental -allow_congestion {*}[crf_resistance_aware] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # The router's -droute_end_iter names its last iteration, counted from 0,

@@ -20,6 +20,14 @@ if {!$::env(CRF_GRT_REPAIR)} {
   return
 }
 
+# Changed nets are routed again as the global-route stage routed them.
+proc crf_resistance_aware {} {
+  if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    return -resistance_aware
+  }
+  return {}
+}
+
 proc crf_grt_report {label} {
   puts "GRT repair $label"
   report_worst_slack -max -digits 1
@@ -57,7 +65,7 @@ proc crf_grt_legalize {block masters label} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  log_cmd global_route -end_incremental -allow_congestion \
+  log_cmd global_route -end_incremental -allow_congestion {*}[crf_resistance_aware] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
   puts "GRT repair $label: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells\
         added, [llength [$block getInsts]] in all"
