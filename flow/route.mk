@@ -19,25 +19,19 @@ export CRF_GRT_REPAIR       = 1
 # ----------------------------------------------------------------------------
 # Iterations
 # ----------------------------------------------------------------------------
-# On the present floorplan one iteration of the detailed router takes about
-# an hour (run 17: 94,768 violations after the first; run 18: 40,917 after
-# the second). This pass ends the router after its first iteration, counted
-# from 0, so that the flow, the final report, the GDS and the sign-off run
-# fit into one session; the violations it leaves are misses of the pass, not
-# settings of a finished design.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to zero violations, within its stock 64 iterations. A
+# route that does not converge is stopped and its cause looked for at
+# global route, not in more iterations.
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# The ECO ahead of fill (eco.tcl) is switched off in this pass: with the
-# router stopped early, a route of the nets that it changes adds more
-# violations than it mends (run 18, above). It is meant for the last misses
-# of a routed database that is clean.
-export CRF_ECO = 0
-
-# Iterations of the ECO's detailed route of the changed nets
-export CRF_ECO_ROUTE_ITERATIONS = 1
+# The ECO ahead of fill (eco.tcl) repairs the last misses on extracted
+# parasitics, and its detailed route takes the changed nets to zero
+# violations too.
+export CRF_ECO                  = 1
+export CRF_ECO_ROUTE_ITERATIONS = 64
 
 # ----------------------------------------------------------------------------
 # Stage inputs
