@@ -35,6 +35,8 @@ if {!$::env(CRF_ECO)} {
   return
 }
 
+source [file join [file dirname [info script]] tap_trim.tcl]
+
 # Changed nets are routed again as the global-route stage routed them.
 proc crf_resistance_aware {} {
   if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
@@ -97,6 +99,7 @@ proc crf_eco {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set before [crf_eco_net_pins $block]
+  crf_trim_taps $block ECO
 
   # The route stage clears the flow's repair margins, so backend.mk passes
   # them under the project's own names.

@@ -20,6 +20,8 @@ if {!$::env(CRF_GRT_REPAIR)} {
   return
 }
 
+source [file join [file dirname [info script]] tap_trim.tcl]
+
 # Changed nets are routed again as the global-route stage routed them.
 proc crf_resistance_aware {} {
   if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
@@ -94,6 +96,7 @@ proc crf_grt_repair {} {
   crf_grt_report "before repair, global-route parasitics"
 
   set masters [crf_grt_masters $block]
+  crf_trim_taps $block "GRT repair"
   repair_design_helper
   crf_grt_legalize $block $masters design
 
