@@ -218,7 +218,9 @@ registers. Each clock gate has a copy for each group of its registers, a 40 um t
 capture the one-cycle EX path, hang below gates of their own. The tree builder grows the trees
 below the feeders and branches only, and early subtrees are then padded with delay buffers to the
 latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM inputs need 50 to
-60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare.
+60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare. A tap's long wire down
+its column is the least certain of the tree's estimates, so each tap is trimmed again towards that
+aim with delay buffers in front of it, on the global routes and on the extracted wires.
 
 The tree is balanced on placement estimates with clock wires taken on M5, and it is judged again
 on the global routes, where its nets share the tracks with the signals. The trunk's repeaters keep
@@ -397,6 +399,12 @@ columns have no M2 to M4 tracks.
 The average usage stays under 80% on every layer of every region. The overflow that the global
 route leaves is local: over the grid's own M6 rows and where the crossing nets change layer at the
 edges of columns B and C (section 8.1 and runs record of the floorplan candidates).
+
+The global router clears such overflow by detours, and without regard to timing it detoured the
+slowest nets too (run 27: 2,188 nets over twice their half-perimeter, setup -887 ps before
+repair). It therefore routes the most critical tenth of the nets first and assigns layers by wire
+resistance, so that long nets climb to M5 to M7 (run 29: setup -96.8 ps before repair, 1,137,069
+um of wire against 1,209,298 um).
 
 9 Budgets
 =========

@@ -304,7 +304,91 @@ timed from ``scan_en`` with its 563 ps input budget (-162.8 ps at a clock gate o
    u_core.u_wb_buffer.gen_payload[0].tag[11]$_DFF_P_/SE         1180.9 1320.7 -139.8 (VIOLATED)
    u_core.u_execute.lane_result[87]$_DFF_P_/D                   1468.6 1607.5 -138.9 (VIOLATED)
 
-10 Not done
+10 Causes read from run 27 after repair
+=======================================
+
+Three causes were read from run 27's repaired database before any further run.
+
+The scan enable ran from its input buffer through ten buffers across the core, 500 ps from the
+port to the latest pin, because the placement's fanout repair had chained them along one path
+through its 8,800 loads. Its worst endpoint was moreover timed from the ring clock's mean arrival
+under the one-period bound of the ring-to-core crossing, since ``scan_en`` carries a budget on
+each clock and the ring budget reached the core's registers too.
+
+The worst EX path wandered. ``u_core.u_issue.thread_select[36]`` stands at (69, 100) um, and its
+buffers at (41, 54), (83, 39), (127, 104) and (164, 71) brought the select to a crossbar mux in
+region E at (167, 68), whose output went on through (204, 53), (144, 3) and (156, 42) to the ALU
+at (90, 105). Placed, the lane result registers had at least +25.4 ps of slack with ideal clocks.
+
+The global route had cleared its overflow by detours. Taking a net as detoured where its route
+guides are longer than twice its pins' half-perimeter plus 20 um, 2,188 of 61,468 signal nets
+were detoured, with 332,438 um of guides beyond their half-perimeters, mostly on M5 and M6 and in
+the southern half of the core. ``net12651``, a select of 87 um half-perimeter from region E to
+region W, was routed 742 um long, and the thread select that drives it reached 67 fF.
+
+A probe on run 24's placement gave the 63 nets of at least 32 loads over at least 100 um of
+half-perimeter balanced trees like the scan enable's. It took the placed setup from +25.4 to
+-88.2 ps with ideal clocks, because every load then sits four or five buffers deep and the most
+critical loads lose the short path that the fanout repair had given them. The probe was not
+taken into the flow, and only ``scan_en`` gets a tree of its own.
+
+11 Scan-enable tree and timing-driven global route (runs 28 and 29)
+===================================================================
+
+Both runs start from run 24's placement and build the clock tree again with the flow of this
+section. ``scan_tree.tcl`` replaces the scan enable's 251 buffers by a tree of four-way splits
+(107 clock-gate enables on a tree of their own, 8,737 other loads on the main tree), and the SDC
+keeps each scan budget to its own clock. The tree step then ends with setup at +10.2 ps with
+placement parasitics (run 27: +7.3 ps).
+
+Run 28 routes the most critical tenth of the nets first (``-critical_nets_percentage 10``). Run
+29 assigns layers by wire resistance as well (``ENABLE_RESISTANCE_AWARE``). Both global routes
+end after their 30 iterations with no overflow. The effect of resistance-aware assignment alone
+was not measured.
+
+.. table:: Runs 27, 28 and 29 at global route
+
+   ================================== ============ ============ ============
+   Figure                             Run 27       Run 28       Run 29
+   ================================== ============ ============ ============
+   Overflow after layer assignment    0            0            0
+   Wire length, um                    1,209,298    1,220,693    1,137,069
+   Global route time                  -            21 min 35 s  25 min 50 s
+   Setup WNS before repair, ps        -887.0       -1,787.4     -96.8
+   Setup TNS before repair, ns        -1,354.0     -420.9       -9.5
+   Hold WNS before repair, ps         -78.9        -75.4        +2.2
+   Clock insertion, ps                454.4        -            351.5
+   Clock skew, ps                     168.3        -            108.7
+   Port registers from mean, ps       70.5         -            14.8
+   Collector to lane result, ps       57.5         -            26.8
+   Setup / hold after repair, ps      -162.8 /     -            +9.8 / +10.0
+                                      +8.7
+   Cells added by repair              3,109        -            578
+   ================================== ============ ============ ============
+
+Run 28's repair was stopped once run 29's figures were in, and its clock tree was not judged. In
+run 29 the registers' arrivals span 320.2 to 351.5 ps and the SRAM clock pins 242.8 to
+297.2 ps, so the skew now lies between the SRAM taps and the registers, which the taps lead by
+40 ps by design. Layer usage after layer assignment is below.
+
+.. table:: Run 29, layer usage at global route
+
+   ====== ============= =========== =======
+   Layer  Resource      Demand      Usage
+   ====== ============= =========== =======
+   M2     415,271       240,884     58.0%
+   M3     580,011       350,430     60.4%
+   M4     446,719       290,630     65.1%
+   M5     642,051       283,052     44.1%
+   M6     640,145       324,780     50.7%
+   M7     627,936       197,712     31.5%
+   ====== ============= =========== =======
+
+The repair at global route took about five minutes: 483 buffers for slew and capacitance, then
+95 cells for setup and hold. One slew miss is left (337.8 ps at ``_56094_/A2``). Run 29 meets the
+conditions for detailed routing (no overflow, setup within 60 ps with global-route parasitics).
+
+12 Not done
 ===========
 
 A balance of the tree's heads on run 27's global-route parasitics (the balance of

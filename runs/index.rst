@@ -79,6 +79,13 @@ included. A dash means that the stage did not reach that figure.
    27    d8b22d1   cand-e    repair at   -162.8     -499,219  +8.7      -         -       -
                              global
                              route
+   28    d8b22d1   cand-f    5_1 global  -1,787.4   -420,865  -75.4     0         -       -
+                             route
+   29    d8b22d1   cand-g    5_1 global  -96.8      -9,484    +2.2      0         -       -
+                             route
+   29    d8b22d1   cand-g    repair at   +9.8       0         +10.0     -         -       -
+                             global
+                             route
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -145,3 +152,8 @@ Records:
   committed after it. Their timing is with global-route parasitics before any repair, and their
   overflow is the router's total after layer assignment (run 24: 2 overflowing cells in its
   congestion report after 30 iterations).
+- Runs 28 and 29: floorplan-candidates.rst, sections 10 and 11. Both are run 24's placement with
+  the scan-enable tree and the clock tree built again. Run 28 routes the most critical tenth of
+  the nets first, and run 29 assigns layers by wire resistance too; run 29's settings are the
+  flow's from then on. Timing as for runs 22 to 27; run 29's repair row is ``grt_repair.tcl`` run
+  outside the flow with 6 threads.
