@@ -95,8 +95,15 @@ proc crf_grt_repair {} {
   log_cmd estimate_parasitics -global_routing
   crf_grt_report "before repair, global-route parasitics"
 
+  # The trim buffers' nets have no global route yet, and the resizer refuses
+  # to estimate from global routes while any net lacks one (EST-0104), so
+  # they are legalized and routed before the repair.
   set masters [crf_grt_masters $block]
   crf_trim_taps $block "GRT repair"
+  crf_grt_legalize $block $masters trim
+  log_cmd estimate_parasitics -global_routing
+
+  set masters [crf_grt_masters $block]
   repair_design_helper
   crf_grt_legalize $block $masters design
 
