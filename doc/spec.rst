@@ -219,8 +219,8 @@ capture the one-cycle EX path, hang below gates of their own. The tree builder g
 below the feeders and branches only, and early subtrees are then padded with delay buffers to the
 latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM inputs need 50 to
 60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare. A tap's long wire down
-its column is the least certain of the tree's estimates, so each tap is trimmed again towards that
-aim with delay buffers in front of it, on the global routes and on the extracted wires.
+its column is the least certain of the tree's estimates, so the ECO trims each tap again towards
+that aim with delay buffers in front of it, on the extracted wires.
 
 The tree is balanced on placement estimates with clock wires taken on M5, and it is judged again
 on the global routes, where its nets share the tracks with the signals. The trunk's repeaters keep

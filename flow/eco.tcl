@@ -99,7 +99,6 @@ proc crf_eco {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set before [crf_eco_net_pins $block]
-  crf_trim_taps $block ECO
 
   # The route stage clears the flow's repair margins, so backend.mk passes
   # them under the project's own names.
@@ -108,6 +107,7 @@ proc crf_eco {} {
     error "ECO: the routed database holds no global routes to start from"
   }
   log_cmd global_route -start_incremental
+  crf_trim_taps $block ECO
   repair_design_helper
   log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
     -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose

@@ -20,8 +20,6 @@ if {!$::env(CRF_GRT_REPAIR)} {
   return
 }
 
-source [file join [file dirname [info script]] tap_trim.tcl]
-
 # Changed nets are routed again as the global-route stage routed them.
 proc crf_resistance_aware {} {
   if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
@@ -94,14 +92,6 @@ proc crf_grt_repair {} {
 
   log_cmd estimate_parasitics -global_routing
   crf_grt_report "before repair, global-route parasitics"
-
-  # The trim buffers' nets have no global route yet, and the resizer refuses
-  # to estimate from global routes while any net lacks one (EST-0104), so
-  # they are legalized and routed before the repair.
-  set masters [crf_grt_masters $block]
-  crf_trim_taps $block "GRT repair"
-  crf_grt_legalize $block $masters trim
-  log_cmd estimate_parasitics -global_routing
 
   set masters [crf_grt_masters $block]
   repair_design_helper

@@ -36,5 +36,5 @@ export CRF_ECO_ROUTE_ITERATIONS = 64
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-$(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/tap_trim.tcl
+$(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/tap_trim.tcl

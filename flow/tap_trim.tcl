@@ -1,5 +1,5 @@
 # ============================================================================
-# tap_trim.tcl: Quinebaug-CRF SRAM clock taps trimmed on routed parasitics
+# tap_trim.tcl: Quinebaug-CRF SRAM clock taps trimmed in the ECO
 # ============================================================================
 
 # Each SRAM tap is balanced on placement estimates, and a tap whose long wire
@@ -7,7 +7,10 @@
 # 29 at global route: bank3_lo at 242.8 ps against 279.4 to 297.2 ps for the
 # rest, which set the skew). A tap is trimmed with delay buffers in front of
 # it towards the same 40 ps lead on the registers' mean arrival that the tree
-# aims at. The caller times the design first and legalizes and routes after.
+# aims at. The ECO times the design first, calls this inside its incremental
+# global route, and legalizes and routes after. The buffers go in through the
+# resizer, which keeps the new nets' parasitics consistent for the repair
+# (buffers made directly in the database stopped repair_design with EST-0104).
 
 proc crf_clock_arrival {pin} {
   set latest ""
@@ -67,17 +70,10 @@ proc crf_trim_taps {block label} {
     puts [format "$label: %s at %.1f ps, %d trim buffers" [$tap getName] $arrival $added]
     lassign [$tap getLocation] x y
     for {set index 0} {$index < $added} {incr index} {
-      set input  [$tap findITerm A]
-      set name   [$tap getName]_trim_$index
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-      set net    [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      $buffer setLocation [expr {$x - 600 * ($index + 1)}] $y
-      $buffer setPlacementStatus PLACED
+      set name [$tap getName]_trim_$index
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap getName]/A] \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {($x - 600 * ($index + 1)) / 1000.0}] [expr {$y / 1000.0}]]
     }
   }
 }
