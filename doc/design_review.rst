@@ -166,9 +166,9 @@ counts. The cases below were worked through the changed design.
 6 Implementation
 ================
 
-The flow, the records and the pictures of runs 19 and 20 were read for the findings below, and
-each was settled by the global route of the candidates in runs 22 to 27 (runs record of the
-floorplan candidates). A finding that the figures showed to be wrong says so.
+The flow, the records and the pictures of runs 19 and 20 were read for the findings below. Each
+is judged by the global routes of the candidates in runs 22 to 29 and by run 29's detailed route
+(runs record of the floorplan candidates). A finding that the figures showed to be wrong says so.
 
 .. table:: Implementation
 
@@ -193,25 +193,47 @@ floorplan candidates). A finding that the figures showed to be wrong says so.
    F4   minor    A density addon of 0.20 packs cells above  Addon 0.10, which holds the target run 24 placement
                  the region average.                        density at 0.686 with the keep-
                                                             outs (0.674 before them).
-   F5   serious  The tree is balanced on placement          Traced to the unbuffered trunk,    runs 22 to 24 and 27,
+   F5   serious  The tree is balanced on placement          Traced to the unbuffered trunk,    runs 22 to 24, 27 and 29,
                  estimates and the global router detours    routed 410 um long for a half-     clock check on the global
-                 its nets (insertion 635.3 ps, skew 329.2   perimeter of 131 um. Repeaters     routes
-                 ps routed).                                every 30 um at most, and the tree
-                                                            builder's rules taken off so that
-                                                            the router does not rerun. Open:
-                                                            454.4 ps and 168.3 ps remain, and
-                                                            no trunk rule is applied.
-   F6   serious  The detailed router stops after one        Open. Run 27's global route has no runs 22 to 27, none
-                 iteration and the ECO is off.              overflow, but its setup after      routed in detail
-                                                            repair (-162.8 ps) is outside the
-                                                            60 ps that detailed routing waits
-                                                            for.
-   F7   serious  The EX path goes from +7.0 ps placed to    Open. It crosses columns B and C   runs 24 and 27 at global
-                 -352.2 ps routed.                          twice (W to E to W) and reads      route
-                                                            -1,044 ps at global route before
-                                                            repair (run 24). Run 27 reads
-                                                            -162.8 ps after repair. No RTL
-                                                            change yet.
+                 its nets (insertion 635.3 ps, skew 329.2   perimeter of 131 um, and then to   routes
+                 ps routed).                                the global router's detours.
+                                                            Repeaters every 30 um at most, the
+                                                            tree builder's rules taken off so
+                                                            that the router does not rerun,
+                                                            critical nets routed first with
+                                                            resistance-aware layers, and an
+                                                            ECO trim of the SRAM taps. Open:
+                                                            run 29 at global route reads
+                                                            insertion 351.5 ps, skew 108.7 ps
+                                                            from one early SRAM tap, collector
+                                                            to lane result 26.8 ps; port
+                                                            registers pass (14.8 ps). No trunk
+                                                            rule is applied.
+   F6   serious  The detailed router stops after one        The router runs to zero violations run 29's detailed route
+                 iteration and the ECO is off.              within its 64 iterations and the
+                                                            ECO is on (route.mk). Open: run 29
+                                                            met the conditions for detailed
+                                                            routing, but its router was
+                                                            stopped at the two-hour limit with
+                                                            13,542 violations after iteration
+                                                            6, most in the north strip over
+                                                            column C and along region E's west
+                                                            edge.
+   F7   serious  The EX path goes from +7.0 ps placed to    Traced to the global router's      runs 24, 27 and 29 at
+                 -352.2 ps routed.                          detours and the fanout repair's    global route
+                                                            chains, not the structure: the
+                                                            select of the worst path reached
+                                                            the crossbar in region E through
+                                                            region W, and a select net of 87
+                                                            um half-perimeter was routed 742
+                                                            um long (run 27). With critical
+                                                            nets first and resistance-aware
+                                                            layers, setup reads -96.8 ps
+                                                            before repair and +9.8 ps after it
+                                                            at global route (run 29). No RTL
+                                                            change. The crossbar's select
+                                                            distribution is where run 29's
+                                                            detailed route crowds.
    F8   minor    One router iteration left 252,550          Traced: at equal utilization, bins run 19's router report;
                  violations on the repaired netlist against where a fifth of the cells were    repairs of runs 24 and 27
                  94,768 on the unrepaired one.              new repair cells held two to three

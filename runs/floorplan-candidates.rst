@@ -388,13 +388,127 @@ The repair at global route took about five minutes: 483 buffers for slew and cap
 95 cells for setup and hold. One slew miss is left (337.8 ps at ``_56094_/A2``). Run 29 meets the
 conditions for detailed routing (no overflow, setup within 60 ps with global-route parasitics).
 
-12 Not done
+12 Detailed route of run 29
+===========================
+
+Run 29 went on with the flow's route stage (``make do-5_2_route`` in its build, 12 threads). The
+repair at global route ran inside the stage as in section 11 (575 cells, setup +10.2 ps, hold
++10.0 ps), and the detailed router then ran its iterations below. It was stopped in its eighth
+iteration, two hours after it started, with 13,542 violations left, so no database was written
+and the ECO, the final report and the sign-off run did not take place.
+
+.. table:: Run 29, detailed-route iterations
+
+   ========= ============ =========
+   Iteration Violations   Time
+   ========= ============ =========
+   0         80,149       13 min 18 s
+   1         43,681       15 min 42 s
+   2         42,758       14 min 13 s
+   3         21,616       20 min 8 s
+   4         16,380       17 min 26 s
+   5         14,229       15 min 47 s
+   6         13,542       15 min 20 s
+   ========= ============ =========
+
+The report after iteration 5 places the violations as below (20 um tiles, counts by the centre
+of each marker). Of the 14,229, 8,490 lie in the north strip between x = 120 and 180 um,
+above column C and the west end of region E, and another 4,617 along region E's west edge below
+it, where column C's pins face region E. The rest of the core is nearly clean.
+
+::
+
+   y \ x    40    60    80   100   120   140   160   180
+    100      0     0     0    11  1634  5427  1429     0
+     80      0     0    17     0     0   138  1750     0
+     60      1    25    17     0    44   451  1637     2
+     40      0    43     0     0     0   174  1157    41
+     20     12    39     0     0     0     0    73     0
+      0     35    15     0     0     0     0    40    17
+
+In the north strip over x = 130 to 160 um the markers are on M2 (3,763), M4 (2,195) and M3
+(1,825), end-of-line keep-outs (4,066) and shorts (2,671). Of the 14,024 net references in them,
+9,857 are nets of the fanout repair's buffers, which distribute the crossbar's selects from
+their registers in that strip (``u_core.u_issue.thread_select`` stands at x = 67 to 173 um,
+y = 87 to 119 um, and the lane result registers at x = 71 to 205 um). Pin density there is the
+core's usual 30 pins per um2, but the strip is 19 um tall, has no M2 to M4 below it over the
+columns, and carries the traffic between regions W and E that does not cross on M6. The global
+route saw no overflow there, so its capacity model does not show this crowding. The cause is to
+be removed at placement: the crossbar's select distribution and the lanes need room outside
+the strip over the columns, or a lower density there.
+
+13 The committed flow from an empty build (run 30)
+==================================================
+
+Run 30 is a fresh clone of ``3e2f4ca`` taken from an empty build to global route by the flow's
+own targets at 8 threads (``make`` of ORFS's ``grt`` with the stage manifests), beside run 29's
+detailed route. Its placement differs from run 24's, which runs 27 to 29 reuse: the placed
+databases differ from the first global placement on, and the SDC's new scan-budget exceptions,
+which the timing-driven placer reads, are the only change to its inputs since run 24 besides
+comments (not traced further). Its repair at global route was run outside the flow with 6
+threads, after the fix of the tap trim (section 14).
+
+.. table:: Runs 29 and 30 at global route
+
+   ================================== ============== ==============
+   Figure                             Run 29         Run 30
+   ================================== ============== ==============
+   Placement                          run 24's       its own
+   Overflow after layer assignment    0              1 (M6)
+   Wire length, um                    1,137,069      1,243,234
+   Setup WNS before repair, ps        -96.8          -774.3
+   Setup TNS before repair, ns        -9.5           -501.5
+   Hold WNS before repair, ps         +2.2           -162.7
+   Clock insertion, ps                351.5          557.5
+   Clock skew, ps                     108.7          309.4
+   Port registers from mean, ps       14.8           142.2
+   Collector to lane result, ps       26.8           67.3
+   Cells added by repair              578            2,111
+   Setup / hold after repair, ps      +9.8 / +10.0   -8.6 / +3.5
+   ================================== ============== ==============
+
+Run 30 too is within the 60 ps that detailed routing waits for, but its clock tree is not. Its
+latest registers hang below the export buffer's clock gates in the south strip, whose clock pins
+read up to 500.9 ps of slew after repair, so a feeder of the tree was routed long. The two runs
+show that the tree and the timing at global route still depend on where the router happens to
+detour a few long nets, and the clock items stay open on both.
+
+14 SRAM tap trim, and two probes for the north strip
+====================================================
+
+On run 29's global route one tap alone set the skew: bank3_lo's SRAM was clocked at 242.8 ps,
+the other seven at 279.4 to 297.2 ps, and the registers at 320.2 to 351.5 ps. ``tap_trim.tcl``
+puts delay buffers in front of a tap that arrives early of the tree's 40 ps SRAM lead on the
+registers' mean. Timed on run 29's global route it added two buffers in front of bank3_lo's tap
+and one in front of bank3_hi's, and took the SRAM pins to 281.4 to 304.7 ps, 70 ps of skew with
+the registers.
+
+The trim first ran in the repair at global route, with buffers made directly in the database.
+On run 30 the repair then stopped with EST-0104 (inconsistent parasitics), also after its nets
+had been routed incrementally. Made through ``insert_buffer`` the trim crashed the placer's
+legality check at global route (SIGFPE), but in a session that follows the ECO's sequence
+(placement estimates, then the trim inside the incremental global route, then the repair) on run
+29's global route it trimmed three taps and the repair ran through. The trim therefore stands in
+the ECO only, and has not yet run on a routed database.
+
+Two probes from run 30's floorplan looked at the crowding of section 12 from the placement side.
+In run 29 the cells fill 52.2% of the north strip from x = 130 to 160 um and 57.7% of the strip
+over columns B and C, against 68.3% in region W, which routed nearly clean, so cell density is
+not what crowds the strip. A global placement without the timing-driven mode, once plain and
+once with a partial blockage of 50% maximum density over the strip above columns B and C, put
+34.0% and 18.4% of that box under cells, so the placer honours such a blockage. Neither probe went
+on to routing.
+
+15 Not done
 ===========
 
 A balance of the tree's heads on run 27's global-route parasitics (the balance of
 ``cts_post.tcl`` with an incremental global route after each pass) was scripted outside the flow
 and stopped on a script error before its first pass, so it decides nothing.
 
-No candidate was routed in detail. Run 27 is the first whose global route ends without overflow,
-but its setup after repair (-162.8 ps) is outside the 60 ps that detailed routing waits for. The sign-off ``ir`` check has not run on the new grid; the figures in section
-2 are the flow's own estimate.
+No candidate has been routed to zero violations. Run 29's detailed route was stopped at its
+two-hour limit (section 12), so the ECO, the final report, the GDS and the sign-off run of the
+new flow have not run, and the ECO's tap trim has not run on a routed database. The sign-off
+``ir`` check has not run on the new grid: run on run 29's clock-tree database (``-D stage=4_cts``)
+it stopped with "extraction found no routed net", so the figures in section 2 remain the flow's
+own estimate. Run 28's clock tree was not judged, and its repair was stopped.

@@ -86,6 +86,16 @@ included. A dash means that the stage did not reach that figure.
    29    d8b22d1   cand-g    repair at   +9.8       0         +10.0     -         -       -
                              global
                              route
+   29    d8b22d1   cand-g    5_2 DRT     +10.2      0         +10.0     0         13,542  -
+                             (stopped
+                             in
+                             iteration
+                             7)
+   30    d8b22d1   base      5_1 global  -774.3     -501,548  -162.7    1         -       -
+                             route
+   30    d8b22d1   base      repair at   -8.6       -17       +3.5      -         -       -
+                             global
+                             route
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -157,3 +167,9 @@ Records:
   the nets first, and run 29 assigns layers by wire resistance too; run 29's settings are the
   flow's from then on. Timing as for runs 22 to 27; run 29's repair row is ``grt_repair.tcl`` run
   outside the flow with 6 threads.
+- Run 29's detailed route: floorplan-candidates.rst, section 12, the flow's route stage with 12
+  threads. Its timing is the repair's inside the stage, with global-route parasitics, and its DRC
+  column is the router's count after iteration 6, when it was stopped at its two-hour limit.
+- Run 30: floorplan-candidates.rst, section 13, a fresh clone of ``3e2f4ca`` from an empty build
+  to global route with the flow's own targets at 8 threads. Its repair row is ``grt_repair.tcl``
+  of ``3998c9a`` run outside the flow with 6 threads.
