@@ -22,15 +22,18 @@ OPEN. The design is dirty: 252,550 detailed-route violations after the router's
 first iteration, setup -352.2 ps at SS and hold -114.3 ps at FF, and a clock tree skewed by the
 global router's detours (`runs/signoff-pass.rst`).
 
-Closure has started at the floorplan. Six candidates were judged at global route (runs 22 to 27,
+Closure has started at the floorplan. Nine candidates were judged at global route (runs 22 to 30,
 `runs/floorplan-candidates.rst`), and the flow now has a sparser power grid over the cells, an M6
 pair across each SRAM, pin-escape keep-outs beside the SRAM pin bands, a placement density held
-with them, slew repair after the clock-gate copies, and repeaters on the clock trunk. Its global
-route (run 27) is the first of the full design with no overflow. It reads clock insertion
-454.4 ps and skew 168.3 ps, and setup -162.8 ps and hold +8.7 ps after the repair on its
-parasitics. The new flow has not yet run
-to GDS or through `signoff`, so every routed figure below is still run 19's, from the flow of
-`66f4370`.
+with them, slew repair after the clock-gate copies, repeaters on the clock trunk, a balanced tree
+for the scan enable, a global route that takes the critical nets first with resistance-aware
+layers, the detailed router run to zero violations and the ECO switched on. On run 24's placement
+(run 29) the global route has no overflow and setup +9.8 ps and hold +10.0 ps after the repair on
+its parasitics, but its detailed route was stopped at the two-hour limit with 13,542 violations,
+gathered in the north strip over column C. The committed flow from an empty build (run 30) places
+differently and reads -8.6 ps after that repair, with a clock feeder routed long. The new flow has
+not yet run to GDS or through `signoff`, so every routed figure below is still run 19's, from the
+flow of `66f4370`.
 
 ![crf routed (run 19), the flow's routing image; white crosses are violation markers](runs/crf_routed.png)
 
@@ -43,21 +46,21 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 15); -1,418.5 ps with global-route parasitics, -224.6 ps after the repair on them; -352.2 ps (8,935 endpoints, TNS -1,252 ns) in `signoff`'s slack check on the routed design, extracted parasitics (run 19) | run 15, run 19 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 15); -352.2 ps (8,935 endpoints, TNS -1,252 ns) in `signoff`'s slack check on the routed design, extracted parasitics (run 19). The present flow with global-route parasitics: -96.8 ps before the repair on them and +9.8 ps after it (run 29), -774.3 ps and -8.6 ps from an empty build (run 30), not yet routed | run 15, run 19, runs 29 and 30 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 15); -196.3 ps with global-route parasitics, -117.5 ps after the repair on them; -114.3 ps (105 endpoints) in `signoff`'s slack check, the capture clock late by the tree's detours (run 19) | run 15, run 19 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 15); -114.3 ps (105 endpoints) in `signoff`'s slack check, the capture clock late by the tree's detours (run 19). The present flow with global-route parasitics after repair: +10.0 ps (run 29), +3.5 ps (run 30) | run 15, run 19, runs 29 and 30 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; global-route overflow 254 after 20 congestion iterations, left to detailed routing: 252,550 violations after its one iteration on the repaired netlist; `signoff`: 111,140 rule markers, 69,238 traced shorts, 0 opens (run 19). The present floorplan's global route: 2 overflowing cells after 30 iterations, 440 units of overflow after layer assignment (run 24), not yet routed in detail | runs 19 and 24 |
+| Routing layers | M1 to M7 | M2 to M7; run 19 routed dirty: 252,550 violations after the router's one iteration, `signoff` 111,140 rule markers, 69,238 traced shorts, 0 opens. The present flow: no overflow after 30 congestion iterations (run 29), 1 after layer assignment (run 30); run 29's detailed route stopped at its two-hour limit with 13,542 violations after iteration 6 | run 19, runs 29 and 30 |
 | SLVT share | at most 35% of cells | 11.43% of 66,899 cells in the routed design | run 19 |
-| Clock insertion delay | 350 ps at SS | 324.1 ps on placement estimates (run 15); 635.3 ps with the routed tree's extracted parasitics (run 19) | run 15, run 19 |
-| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps on placement estimates (run 15); 329.2 ps routed (run 19) | run 15, run 19 |
-| Port registers from the mean arrival | within 30 ps | 17.2 ps on placement estimates (run 15); 153.9 ps routed, and 144.8 ps in `signoff`'s clocks check (run 19) | run 15, run 19 |
-| Collector to lane result skew | under 20 ps | 20.5 ps on placement estimates (run 15); 264.7 ps routed (run 19) | run 15, run 19 |
+| Clock insertion delay | 350 ps at SS | 324.1 ps on placement estimates (run 15); 635.3 ps with the routed tree's extracted parasitics (run 19); with global-route parasitics 351.5 ps (run 29) and 557.5 ps (run 30) | run 15, run 19, runs 29 and 30 |
+| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps on placement estimates (run 15); 329.2 ps routed (run 19); with global-route parasitics 108.7 ps, set by one early SRAM tap (70 ps once the ECO's trim is applied), and 309.4 ps (run 30) | run 15, run 19, runs 29 and 30 |
+| Port registers from the mean arrival | within 30 ps | 17.2 ps on placement estimates (run 15); 153.9 ps routed, and 144.8 ps in `signoff`'s clocks check (run 19); with global-route parasitics 14.8 ps (run 29) and 142.2 ps (run 30) | run 15, run 19, runs 29 and 30 |
+| Collector to lane result skew | under 20 ps | 20.5 ps on placement estimates (run 15); 264.7 ps routed (run 19); with global-route parasitics 26.8 ps (run 29) and 67.3 ps (run 30) | run 15, run 19, runs 29 and 30 |
 | Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 10.2 mV (1.62%), `signoff`'s ir check with ideal supplies on the M7 pins (run 19). The present grid: 1.60% on VDD and 1.36% on VSS, the flow's own estimate on run 19's placement, not yet judged by `signoff` | run 19 |
 | Liberty views against extracted timing | within 10 ps | late and early views within 0.3 ps at SS, TT and FF of the routed design's extracted SPEF | run 19 |
 | Two-instance row at SS and FF | setup and hold met | met with the routed views: worst setup 703.6 ps at SS and 936.7 ps at FF, worst hold 190.9 ps at SS and 100.0 ps at FF, on `pass` | run 19 |
@@ -104,7 +107,8 @@ Verilator 5, Icarus Verilog 13, OpenSTA (`sta`) and Python 3 with pytest (Debian
 off. The flow is set to 8 threads (`NUM_CORES` in `flow/config.mk`), and repeats exactly at a fixed
 thread count: run 17's synthesis, floorplan, placement and clock tree, made with 8, equal run 11's
 and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
-global routing and everything after it with 12 (`make signoff NUM_CORES=12`). `make signoff` runs
+global routing and everything after it with 12 (`make signoff NUM_CORES=12`), and run 29 its
+route stage with 12. `make signoff` runs
 `signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
 checks, and prints its log when both are done.
 
@@ -128,36 +132,46 @@ checks, and prints its log when both are done.
 - `make signoff` ran end to end once (run 19) and failed: routing, drc, lvs, slack, clocks and
   electrical in `signoff`, and `clock-check` among the own checks. Each miss stands in
   `signoff/pending` with its figures; the own check's rows have keys of the project's own
-  (`own:clock-check:*`). The pass is dirty by setting: the detailed router stops after its first
-  iteration (`flow/route.mk`, 252,550 violations left) and the ECO on the routed database is
-  switched off (`CRF_ECO = 0`), so that the flow and the sign-off fit into one session.
+  (`own:clock-check:*`). Run 19's pass was dirty by setting: its detailed router stopped after
+  the first iteration (252,550 violations left) and the ECO on the routed database was off. The
+  flow now runs the router to zero violations within its 64 iterations and the ECO after it
+  (`flow/route.mk`), but no run has yet completed a detailed route with these settings.
 - In run 19 the global router detoured the clock nets around the crowding. The tree, balanced on
   placement estimates (insertion 324.1 ps, skew 55.5 ps), read 635.3 ps of insertion and 329.2 ps
   of skew once routed, and the hold misses (-114.3 ps at FF) are the capture clock's lateness
   (`runs/signoff-pass.rst`, section 2). The flow's answer so far is in the clock item below.
-- The crowding at the SRAM pin edges and over the central columns is the cause of the router's
-  counts and of the detours. The flow now keeps cells from 2.7 to 7.0 um beyond each SRAM's data
-  pin bands, and the layout check holds it to exactly those blockages. Run 27's global route ends
-  without overflow, but on its way M6 crowds over the east edge of column C and in the north strip,
-  and the worst setup path of run 24 crosses the columns twice (`runs/floorplan-candidates.rst`,
-  sections 4 and 8).
-- The clock tree misses its limits on the global routes (run 27: insertion 454.4 ps, skew
-  168.3 ps, port registers 70.5 ps from the mean, collector to lane result 57.5 ps). Repeaters on
-  the trunk cut the detour that made region E late (the unbuffered trunk was routed 410 um long
-  for a half-perimeter of 131 um), but the tree is still balanced on placement estimates. A
-  double-spacing rule on the trunk and feeders is not applied, because the global router drops
-  such rules one net at a time wherever congestion is left and reruns all its iterations
-  (runs 22, 23 and 27).
-- The scan enable's minimum input delay is 0 from the port registers' clock arrival (the SDC's
-  reference pin), so every flop whose clock arrives later than those registers needs hold delay
-  on its scan-enable path, and the clock tree's skew becomes thousands of hold buffers. In run
-  24's repair at global route (260 ps of skew) the worst such pin stayed at -119.0 ps and the
-  legalization of the hold buffers with the other cells locked failed (DPL-0036); in run 27's
-  (168 ps) 1,811 hold buffers met hold.
-- No candidate has been routed in detail. Run 27's global route has no overflow, but its setup
-  after the repair at global route (-162.8 ps, TNS -499 ns, hold +8.7 ps, 3,109 cells added) is
-  outside the 60 ps that detailed routing waits for. The present power grid has not been judged
-  by `signoff`'s ir check.
+- Run 29's detailed route was stopped at its two-hour limit with 13,542 violations after seven
+  iterations (80,149 after the first). Of the 14,229 after iteration 5, 8,490 lie in the north
+  strip between x = 120 and 180 um, over column C, and 4,617 along region E's west edge below it,
+  mostly on M2 to M4 and on the nets of the fanout repair's buffers that distribute the crossbar's
+  selects (`runs/floorplan-candidates.rst`, section 12). The global route saw no overflow there,
+  and the cells fill less of that strip (52 to 58%) than of region W (68%), which routed nearly
+  clean. The cause is to be removed at placement; a probe shows that the placer honours a partial
+  blockage there (34.0% of the strip under cells plain, 18.4% with a 50% blockage), but no such
+  candidate has been routed.
+- The clock tree misses its limits on the global routes. Run 29: insertion 351.5 ps, skew
+  108.7 ps (one SRAM tap 37 ps early of the others), collector to lane result 26.8 ps; the port
+  registers pass at 14.8 ps. Run 30, the committed flow from an empty build: insertion 557.5 ps,
+  skew 309.4 ps, port registers 142.2 ps, collector to lane result 67.3 ps, from a feeder to the
+  export buffer's clock gates that the global route made long (500.9 ps of slew at their clock
+  pins after repair). The tree is still balanced on placement estimates, and the heads are not
+  balanced again on the routes. The ECO trims early SRAM taps (`flow/tap_trim.tcl`), which took
+  run 29's skew to 70 ps in a test session on its global route, but the trim has not run on a
+  routed database. A double-spacing rule on the trunk and feeders is not applied, because the
+  global router drops such rules one net at a time wherever congestion is left and reruns all its
+  iterations (runs 22, 23 and 27).
+- The timing at global route depends on where the router detours a few long nets. With the
+  critical tenth of the nets first and resistance-aware layers, run 29 read -96.8 ps before
+  repair against run 27's -887.0 ps, but run 30, whose placement differs from run 24's, read
+  -774.3 ps (both within 10 ps after repair). Why run 30 places differently was not traced beyond
+  the SDC's new scan-budget exceptions, the only change to the placer's inputs besides comments.
+- The scan enable now has a tree of its own (8,737 register loads and 107 clock-gate enables on
+  a second tree, `flow/scan_tree.tcl`), and each of its budgets holds for its own clock's
+  registers. A probe that gave balanced trees to the 63 other nets of at least 32 loads over
+  100 um took the placed setup from +25.4 to -88.2 ps and was not taken into the flow.
+- `signoff`'s ir check has not judged the present power grid: it needs a routed database, and on
+  run 29's clock-tree database it stopped with "extraction found no routed net". The flow's own
+  estimate on run 19's placement is 1.60% on VDD and 1.36% on VSS.
 - The router's 252,550 violations after run 19's repair at global route are traced to the 6,327
   repair cells legalized into bins that were already full: at equal utilization such bins held two
   to three times the markers (`runs/floorplan-candidates.rst`, section 5). The trace counts the
