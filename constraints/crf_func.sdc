@@ -82,13 +82,14 @@ set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$ring -max 563 [get_ports {scan_en scan_mode}] -add_delay
 set_input_delay  {*}$ring -min 0   [get_ports {scan_en scan_mode}] -add_delay
 
-# Each budget holds for the registers and clock gates of its own clock. Taken
-# across, the ring budget would time the core's registers from the ring
-# clock's arrival under the crossing bound below.
-set_false_path -from [get_clocks ring_clk] -through [get_ports {scan_en scan_mode}] \
-               -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] \
-               -to [get_clocks ring_clk]
+# The ring budget reaches the core's registers and the core budget the ring's.
+# Those crossings are bounded at one core period with both clocks' arrivals,
+# since each register is timed from its own clock's mean arrival by its own
+# clock's budget as well.
+set_max_delay 1250 -from [get_clocks ring_clk] -through [get_ports {scan_en scan_mode}] \
+              -to [get_clocks clk]
+set_max_delay 1250 -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] \
+              -to [get_clocks ring_clk]
 
 # South, export and writeback
 set_input_delay  {*}$core -max 625 [get_ports {exp_ready wb_valid wb_data* wb_mask* wb_warp*

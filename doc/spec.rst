@@ -421,9 +421,12 @@ west and east, 563 ps north and 625 ps south on ``clk``, and 3.5 ns for the ring
 Minimum input and output delays are 0 ps on every port, so each instance holds its own half of a
 west-east link at FF.
 
-``scan_en`` and ``scan_mode`` carry one budget on each clock, and each budget holds for the
-registers and clock gates of its own clock only. Taken across, the ring budget would time the
-core's registers from the ring clock's mean arrival under the one-period bound of the crossings.
+``scan_en`` and ``scan_mode`` carry one budget on each clock. Where the ring budget reaches the
+core's registers, or the core budget the ring's, the crossing is bounded at one core period with
+both clocks' arrivals, because each register is timed by its own clock's budget from that
+clock's mean arrival as well. Under the crossings' general bound, which ignores clock latency,
+the ring budget would time the core's registers from the ring clock's mean arrival and leave the
+scan enable's tree about 340 ps.
 
 Static IR drop within the macro is at most 2% per rail at SS (12.6 mV), with each SRAM taken at
 2 mW, and the chip's M8 and M9 grid takes the remaining 1% of the 3% budget. SLVT cells are at most

@@ -338,8 +338,8 @@ taken into the flow, and only ``scan_en`` gets a tree of its own.
 Both runs start from run 24's placement and build the clock tree again with the flow of this
 section. ``scan_tree.tcl`` replaces the scan enable's 251 buffers by a tree of four-way splits
 (107 clock-gate enables on a tree of their own, 8,737 other loads on the main tree), and the SDC
-keeps each scan budget to its own clock. The tree step then ends with setup at +10.2 ps with
-placement parasitics (run 27: +7.3 ps).
+of these runs set the scan budgets' crossings false (section 16 replaces that by a bound). The
+tree step then ends with setup at +10.2 ps with placement parasitics (run 27: +7.3 ps).
 
 Run 28 routes the most critical tenth of the nets first (``-critical_nets_percentage 10``). Run
 29 assigns layers by wire resistance as well (``ENABLE_RESISTANCE_AWARE``). Both global routes
@@ -498,6 +498,24 @@ not what crowds the strip. A global placement without the timing-driven mode, on
 once with a partial blockage of 50% maximum density over the strip above columns B and C, put
 34.0% and 18.4% of that box under cells, so the placer honours such a blockage. Neither probe went
 on to routing.
+
+16 The scan budgets' crossings
+==============================
+
+CI on ``3998c9a`` failed ``signoff``'s early ``constrained`` check: the false paths of runs 28 to
+30 left the crossings from ``scan_en`` and ``scan_mode`` without a bound (ring to core for 8,538
+endpoints, core to ring for 227). The SDC now bounds those crossings at one core period with both
+clocks' arrivals instead (``set_max_delay`` from each clock through the two ports), which the
+early check passes on run 24's placement (``constrained`` 19 of 19, ``exceptions`` and ``sdc``
+pass). Timed on run 29's repaired global route with that SDC, the worst setup stays at +10.2 ps
+and no scan-enable path is the worst, while under the crossings' general bound alone, which
+ignores clock latency, the ring budget reads -122.5 ps at ``u_core.u_merge.gen_half[1].last_half[3]``.
+
+The same report shows that the scan enable's tree is not faster than the chain it replaced at
+global route: 500 ps from the port to that pin, against 504 ps in run 27, because three of its
+levels drive long wires of 90 to 118 ps each. At placement it was 64 ps faster. Its gain in runs
+28 and 29 came from the budget's reference, not from its delay, and its levels were not routed
+on the upper layers as its spans would need.
 
 15 Not done
 ===========

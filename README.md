@@ -164,11 +164,17 @@ checks, and prints its log when both are done.
   critical tenth of the nets first and resistance-aware layers, run 29 read -96.8 ps before
   repair against run 27's -887.0 ps, but run 30, whose placement differs from run 24's, read
   -774.3 ps (both within 10 ps after repair). Why run 30 places differently was not traced beyond
-  the SDC's new scan-budget exceptions, the only change to the placer's inputs besides comments.
+  the SDC's scan-budget exceptions of that commit, the only change to the placer's inputs besides
+  comments.
 - The scan enable now has a tree of its own (8,737 register loads and 107 clock-gate enables on
-  a second tree, `flow/scan_tree.tcl`), and each of its budgets holds for its own clock's
-  registers. A probe that gave balanced trees to the 63 other nets of at least 32 loads over
-  100 um took the placed setup from +25.4 to -88.2 ps and was not taken into the flow.
+  a second tree, `flow/scan_tree.tcl`), and the crossings of its two budgets are bounded with
+  both clocks' arrivals. At global route the tree is no faster than the chain it replaced (500 ps
+  from the port, three levels of long wires at 90 to 118 ps each), so the scan enable still
+  depends on the bound (`runs/floorplan-candidates.rst`, section 16). Runs 28 to 30 set those
+  crossings false, which `signoff`'s constrained check rejects; their timing equals the bound's
+  on run 29's repaired global route (+10.2 ps). A probe that gave balanced trees to the 63 other
+  nets of at least 32 loads over 100 um took the placed setup from +25.4 to -88.2 ps and was not
+  taken into the flow.
 - `signoff`'s ir check has not judged the present power grid: it needs a routed database, and on
   run 29's clock-tree database it stopped with "extraction found no routed net". The flow's own
   estimate on run 19's placement is 1.60% on VDD and 1.36% on VSS.
