@@ -242,10 +242,12 @@ is judged by the global routes of the candidates in runs 22 to 29 and by run 29'
                                                             follows the clock skew (F5). Run
                                                             27's repair added 3,109 cells
                                                             against 6,327.
-   F9   minor    CI took 27 to 43 minutes against 20.       Open. CI passed in 1,157 s at the  CI at each landing
+   F9   minor    CI took 27 to 43 minutes against 20.       CI passed in 1,157 s at the        CI at each landing
                                                             landing of run 19, in 1,068 s and
-                                                            1,248 s on clean clones of this
+                                                            1,248 s on clean clones of later
                                                             work with repairs running beside
-                                                            it. Placement remains its longest
-                                                            step.
+                                                            it, and in 1,179 s on a clean
+                                                            clone of 756291d. Placement
+                                                            remains its longest step, and the
+                                                            aim is met only just.
    ==== ======== ========================================== ================================== =========================

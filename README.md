@@ -190,12 +190,15 @@ checks, and prints its log when both are done.
   mutants that drop a real load. With `scan_en` free the mutant is not equivalent, since an open
   clock gate loads an operand half from that row. An induction over the whole core was stopped at
   its 40-minute limit.
-- CI took 27 to 43 minutes on clean checkouts (`bf69436`, `3203b4a`, `5c1ac91`, and `eadb5bb`
-  and `7629746` beside a routing run), over its 20-minute aim, because timing- and routability-driven
-  global placement alone takes 16 to 20. The ring test's million discarded writebacks add 7 s
-  on the RTL, and in `signoff`'s gate-level check 52 s a run on the synthesized netlist and about
-  590 s on the clock-tree netlist, which took that check to 32 minutes with 2 threads. In run 19
-  (`-j 8`, routed netlist) it ended 1,498 s after the run began.
+- CI took 27 to 43 minutes on clean checkouts in earlier sessions (`bf69436`, `3203b4a`,
+  `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
+  (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
+  20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
+  longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
+  `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
+  clock-tree netlist, which took that check to 32 minutes with 2 threads. In run 19 (`-j 8`,
+  routed netlist) it ended 1,498 s after the run began.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
