@@ -175,6 +175,10 @@ checks, and prints its log when both are done.
   on run 29's repaired global route (+10.2 ps). A probe that gave balanced trees to the 63 other
   nets of at least 32 loads over 100 um took the placed setup from +25.4 to -88.2 ps and was not
   taken into the flow.
+- Not measured or not traced: the effect of resistance-aware layer assignment alone (run 29 adds
+  it to run 28's critical-net order, and no run had it alone); run 28's clock tree and its
+  repair, which was stopped; the heads of run 27's tree, and why its setup TNS grew against run
+  24's (`runs/floorplan-candidates.rst`, sections 8 and 11).
 - `signoff`'s ir check has not judged the present power grid: it needs a routed database, and on
   run 29's clock-tree database it stopped with "extraction found no routed net". The flow's own
   estimate on run 19's placement is 1.60% on VDD and 1.36% on VSS.
