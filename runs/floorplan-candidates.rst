@@ -338,7 +338,7 @@ taken into the flow, and only ``scan_en`` gets a tree of its own.
 Both runs start from run 24's placement and build the clock tree again with the flow of this
 section. ``scan_tree.tcl`` replaces the scan enable's 251 buffers by a tree of four-way splits
 (107 clock-gate enables on a tree of their own, 8,737 other loads on the main tree), and the SDC
-of these runs set the scan budgets' crossings false (section 16 replaces that by a bound). The
+of these runs set the scan budgets' crossings false (section 15 replaces that by a bound). The
 tree step then ends with setup at +10.2 ps with placement parasitics (run 27: +7.3 ps).
 
 Run 28 routes the most critical tenth of the nets first (``-critical_nets_percentage 10``). Run
@@ -499,7 +499,7 @@ once with a partial blockage of 50% maximum density over the strip above columns
 34.0% and 18.4% of that box under cells, so the placer honours such a blockage. Neither probe went
 on to routing.
 
-16 The scan budgets' crossings
+15 The scan budgets' crossings
 ==============================
 
 CI on ``3998c9a`` failed ``signoff``'s early ``constrained`` check: the false paths of runs 28 to
@@ -517,7 +517,29 @@ levels drive long wires of 90 to 118 ps each. At placement it was 64 ps faster. 
 28 and 29 came from the budget's reference, not from its delay, and its levels were not routed
 on the upper layers as its spans would need.
 
-15 Not done
+16 Detailed route of run 30
+===========================
+
+Run 30 went on with the flow's route stage in its build (12 threads), from the global route of
+section 13 and that commit's SDC. The repair inside the stage gave exactly what the repair
+outside the flow had given with 6 threads (1,105 and 1,006 cells, setup -8.6 ps, hold +3.5 ps),
+so the repair repeats across thread counts. The router's first iterations are below against run
+29's; it was stopped in its third iteration, at the end of the session's time for runs.
+
+.. table:: Runs 29 and 30, detailed-route iterations
+
+   ========= ================ ================
+   Iteration Run 29           Run 30
+   ========= ================ ================
+   0         80,149 (13 min)  110,006 (17 min)
+   1         43,681 (16 min)  63,560 (21 min)
+   ========= ================ ================
+
+Run 30's markers after iteration 1 are spread over more layers than run 29's: 10,473
+end-of-line keep-outs and 4,823 shorts on M2, 8,252 keep-outs on M4, and 1,342 shorts on M6. No
+marker report was written before it was stopped, so where they lie was not read.
+
+17 Not done
 ===========
 
 A balance of the tree's heads on run 27's global-route parasitics (the balance of
@@ -525,7 +547,7 @@ A balance of the tree's heads on run 27's global-route parasitics (the balance o
 and stopped on a script error before its first pass, so it decides nothing.
 
 No candidate has been routed to zero violations. Run 29's detailed route was stopped at its
-two-hour limit (section 12), so the ECO, the final report, the GDS and the sign-off run of the
+two-hour limit (section 12) and run 30's in its third iteration (section 16), so the ECO, the final report, the GDS and the sign-off run of the
 new flow have not run, and the ECO's tap trim has not run on a routed database. The sign-off
 ``ir`` check has not run on the new grid: run on run 29's clock-tree database (``-D stage=4_cts``)
 it stopped with "extraction found no routed net", so the figures in section 2 remain the flow's

@@ -96,6 +96,11 @@ included. A dash means that the stage did not reach that figure.
    30    d8b22d1   base      repair at   -8.6       -17       +3.5      -         -       -
                              global
                              route
+   30    d8b22d1   base      5_2 DRT     -8.6       -17       +3.5      1         63,560  -
+                             (stopped
+                             in
+                             iteration
+                             2)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -172,4 +177,5 @@ Records:
   column is the router's count after iteration 6, when it was stopped at its two-hour limit.
 - Run 30: floorplan-candidates.rst, section 13, a fresh clone of ``3e2f4ca`` from an empty build
   to global route with the flow's own targets at 8 threads. Its repair row is ``grt_repair.tcl``
-  of ``3998c9a`` run outside the flow with 6 threads.
+  of ``3998c9a`` run outside the flow with 6 threads. Its detailed-route row is the flow's route stage with 12
+  threads, section 16; the DRC column is the router's count after iteration 1.

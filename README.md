@@ -31,7 +31,9 @@ layers, the detailed router run to zero violations and the ECO switched on. On r
 (run 29) the global route has no overflow and setup +9.8 ps and hold +10.0 ps after the repair on
 its parasitics, but its detailed route was stopped at the two-hour limit with 13,542 violations,
 gathered in the north strip over column C. The committed flow from an empty build (run 30) places
-differently and reads -8.6 ps after that repair, with a clock feeder routed long. The new flow has
+differently and reads -8.6 ps after that repair, with a clock feeder routed long, and its
+detailed route started worse than run 29's (63,560 violations after two iterations against
+43,681) before it was stopped. The new flow has
 not yet run to GDS or through `signoff`, so every routed figure below is still run 19's, from the
 flow of `66f4370`.
 
@@ -170,7 +172,7 @@ checks, and prints its log when both are done.
   a second tree, `flow/scan_tree.tcl`), and the crossings of its two budgets are bounded with
   both clocks' arrivals. At global route the tree is no faster than the chain it replaced (500 ps
   from the port, three levels of long wires at 90 to 118 ps each), so the scan enable still
-  depends on the bound (`runs/floorplan-candidates.rst`, section 16). Runs 28 to 30 set those
+  depends on the bound (`runs/floorplan-candidates.rst`, section 15). Runs 28 to 30 set those
   crossings false, which `signoff`'s constrained check rejects; their timing equals the bound's
   on run 29's repaired global route (+10.2 ps). A probe that gave balanced trees to the 63 other
   nets of at least 32 loads over 100 um took the placed setup from +25.4 to -88.2 ps and was not
