@@ -27,7 +27,7 @@ Closure has started at the floorplan. Nine candidates were judged at global rout
 pair across each SRAM, pin-escape keep-outs beside the SRAM pin bands, a placement density held
 with them, slew repair after the clock-gate copies, repeaters on the clock trunk, a balanced tree
 for the scan enable, a global route that takes the critical nets first with resistance-aware
-layers, the detailed router run to zero violations and the ECO switched on. On run 24's placement
+layers, the detailed router set to run to zero violations, and the ECO switched on. On run 24's placement
 (run 29) the global route has no overflow and setup +9.8 ps and hold +10.0 ps after the repair on
 its parasitics, but its detailed route was stopped at the two-hour limit with 13,542 violations,
 gathered in the north strip over column C. The committed flow from an empty build (run 30) places
