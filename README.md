@@ -199,7 +199,7 @@ checks, and prints its log when both are done.
 - CI took 27 to 43 minutes on clean checkouts in earlier sessions (`bf69436`, `3203b4a`,
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
-  20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  20-minute aim, and in 1,256 s on `2694950`, just over it, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
