@@ -29,6 +29,24 @@ if {[info commands ::crf_stock_global_route] eq ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin-access reserve on M2 to M4
+# ----------------------------------------------------------------------------
+# fastroute.tcl keeps the platform's quarter of M2 to M4 for pin access, and
+# the placer's routability mode reads that setting from the floorplan. With
+# it, run 29's global route had no overflow, yet its detailed route stopped
+# at 13,542 violations, nearly all in two spots of 26 to 28 pins per um2
+# (region W, clean, has 22 to 25), and there on M2 (3,763), M4 (2,195) and
+# M3 (1,825), end-of-line keep-outs and shorts between pin-access stubs and
+# wires that the global route had put beside them. The global route alone
+# therefore keeps more of M2 and M3, and somewhat more of M4, for the pins,
+# and sends the through traffic up to M5 to M7, which run 29 used at 31 to
+# 51%. The placement is not changed by this.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+puts "grt_pre.tcl: pin-access reserve M2 0.45, M3 0.35, M4 0.30 for the global route"
+
+# ----------------------------------------------------------------------------
 # Clock rules
 # ----------------------------------------------------------------------------
 # The tree builder gives the root nets of its subtrees double spacing. Where
