@@ -47,6 +47,11 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 
+# Pin-access reserves for the global route alone, off (grt_pre.tcl): over
+# the core (runs 31, 33 and 34) and in the north strip (run 37).
+export CRF_GRT_RESERVE       ?= 0
+export CRF_GRT_STRIP_RESERVE ?= 0
+
 # The flow's repair after global routing is skipped. On this floorplan's
 # detours its repair_design took 50 minutes and the incremental global route
 # after it over 20 more without ending (run 14), so the detours are repaired
@@ -75,5 +80,5 @@ include $(FLOW_DIR)/route.mk
 # ----------------------------------------------------------------------------
 $(CRF_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/backend.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
                              $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_tree.tcl
-$(CRF_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl
+$(CRF_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/plan.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl

@@ -79,7 +79,13 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Trials for the global placement, off: density caps (run 32) and lane
+# regions (runs 34 and 35), see place_pre.tcl.
+export CRF_DENSITY_CAPS ?= 0
+export CRF_LANE_REGIONS ?= 0
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supplies.tcl
 
 # ----------------------------------------------------------------------------
@@ -94,7 +100,8 @@ $(CRF_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/floorplan.tcl
                                   $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/fastroute.tcl
 $(CRF_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/plan.tcl
 $(CRF_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/pdn_release.tcl
-$(CRF_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(CRF_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_pre.tcl \
+                                  $(FLOW_DIR)/plan.tcl
 $(CRF_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/supplies.tcl
 
 include $(FLOW_DIR)/backend.mk

@@ -29,22 +29,34 @@ if {[info commands ::crf_stock_global_route] eq ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Pin-access reserve on M2 to M4
+# Pin-access reserves (trials, off)
 # ----------------------------------------------------------------------------
 # fastroute.tcl keeps the platform's quarter of M2 to M4 for pin access, and
-# the placer's routability mode reads that setting from the floorplan. With
-# it, run 29's global route had no overflow, yet its detailed route stopped
-# at 13,542 violations, nearly all in two spots of 26 to 28 pins per um2
-# (region W, clean, has 22 to 25), and there on M2 (3,763), M4 (2,195) and
-# M3 (1,825), end-of-line keep-outs and shorts between pin-access stubs and
-# wires that the global route had put beside them. The global route alone
-# therefore keeps more of M2 and M3, and somewhat more of M4, for the pins,
-# and sends the through traffic up to M5 to M7, which run 29 used at 31 to
-# 51%. The placement is not changed by this.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.30
-puts "grt_pre.tcl: pin-access reserve M2 0.45, M3 0.35, M4 0.30 for the global route"
+# the placer's routability mode reads it from the floorplan. Run 29's
+# detailed route failed on M2, M4 and M3 where that route had seen room, so
+# two larger reserves were tried for the global route alone:
+#   CRF_GRT_RESERVE = 1        M2, M3 and M4 at 0.45, 0.35 and 0.30 over the
+#                              core (runs 31, 33 and 34: 446 to 1,433 overflow,
+#                              over the columns)
+#   CRF_GRT_STRIP_RESERVE = 1  M2 and M4 at 0.5 in the north strip over
+#                              columns B and C only (run 37)
+if {$::env(CRF_GRT_RESERVE)} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.30
+  puts "grt_pre.tcl: pin-access reserve M2 0.45, M3 0.35, M4 0.30"
+}
+if {$::env(CRF_GRT_STRIP_RESERVE)} {
+  source [file join [file dirname [info script]] plan.tcl]
+  set crf_plan [crf::layout [ord::get_db_block]]
+  set crf_top [crf::um [ord::get_db_block] [[[ord::get_db_block] getCoreArea] yMax]]
+  set crf_box [list [expr {[dict get $crf_plan x B] - $crf::halo}] [dict get $crf_plan north_low] \
+                 [expr {[dict get $crf_plan x C] + [dict get $crf_plan width] + $crf::halo}] $crf_top]
+  foreach crf_layer {M2 M4} {
+    set_global_routing_region_adjustment $crf_box -layer $crf_layer -adjustment 0.5
+  }
+  puts "grt_pre.tcl: M2 and M4 at 0.5 in the north strip over $crf_box"
+}
 
 # ----------------------------------------------------------------------------
 # Clock rules

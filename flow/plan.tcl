@@ -188,3 +188,118 @@ namespace eval crf {
               east [list [expr {$centre + $width + $halo}] [expr {$core_ux - $width - $halo}]]]
   }
 }
+
+namespace eval crf {
+  # --------------------------------------------------------------------------
+  # Density caps for global placement
+  # --------------------------------------------------------------------------
+  # Partial placement blockages that the global placer fills to at most the
+  # given share, by name: {x1 y1 x2 y2 percent} in um. Run 29's detailed route
+  # left 8,490 of 14,229 violations in the north strip over column C and the
+  # west end of region E, and 4,617 along region E's west edge beside column
+  # C's pin edge. Region W beside column B's pin edge routed clean at 22.5
+  # pins per um2 and 0.68 of its area under cells; region E's west 20 um held
+  # 28.4 pins per um2 at the same cell density, and the strip over column C
+  # 26.3 at 0.54. Each cap scales the cell share by the ratio of the pin
+  # densities, to 22.5 pins per um2, and rounds it to 5%. The detailed placer
+  # takes a partial blockage as a full one, so the caps are removed once the
+  # global placement is done (scan_stitch.tcl). Run 32 tried them and they
+  # are off (CRF_DENSITY_CAPS = 0): region W then overflowed.
+  proc density_caps {block} {
+    set plan [layout $block]
+    set core [$block getCoreArea]
+    set core_uy [um $block [$core yMax]]
+    set east_low [lindex [dict get $plan east] 0]
+    set c_x [dict get $plan x C]
+    set pin_edge [expr {$c_x + [dict get $plan width]}]
+    variable keepout_to
+    set band_low [expr {$pin_edge + $keepout_to}]
+    set band_high [expr {$band_low + 20.0}]
+    return [dict create \
+              north_c [list $c_x [dict get $plan north_low] $band_high $core_uy 45] \
+              east_west [list $band_low [dict get $plan bottom] $band_high [dict get $plan top] 55]]
+  }
+}
+
+namespace eval crf {
+  # --------------------------------------------------------------------------
+  # Execution lanes by region
+  # --------------------------------------------------------------------------
+  # Lanes 0 to 3 (crossbar slots, bypass and ALU) go to region W and lanes 4
+  # to 7 to region E, each into a band across its region from the core's top
+  # edge down, which takes in the north strip above the region, where the
+  # selects come from. Each band is as tall as its cells need at ex_density.
+  # Left free, the timing-driven placer put 8,942 of the 16,361 cells of the
+  # lanes' cones in region E and 3,720 over the columns (run 31), and 1,836
+  # nets then crossed the centre line against the plan's 1,100 or so. Runs
+  # 34 and 35 tried the bands and they are off (CRF_LANE_REGIONS = 0): the
+  # operands then crossed instead, and the global route was more crowded.
+  variable lane_width   32
+  variable lanes_west   {0 1 2 3}
+  variable lanes_east   {4 5 6 7}
+  variable ex_density   0.55
+
+  # Band of a region for cells of the given area in um2
+  proc ex_band {block name area} {
+    variable ex_density
+    set plan [layout $block]
+    set core [$block getCoreArea]
+    set core_uy [um $block [$core yMax]]
+    lassign [dict get $plan [expr {$name eq "ex_west" ? "west" : "east"}]] x1 x2
+    set height [expr {ceil($area / $ex_density / ($x2 - $x1) / 0.27) * 0.27}]
+    return [list $x1 [expr {$core_uy - $height}] $x2 $core_uy]
+  }
+
+  # Combinational cells in the fan-in of a lane's result registers, back to
+  # registers, ports and macros, by lane. A cell in the cones of several
+  # lanes goes with the lowest of them.
+  proc lane_cones {block} {
+    variable lane_width
+    set starts [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_core\.u_execute\.lane_result\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+        dict lappend starts [expr {$bit / $lane_width}] $inst
+      }
+    }
+    set seen [dict create]
+    set cones [dict create]
+    foreach lane [lsort -integer [dict keys $starts]] {
+      set front [dict get $starts $lane]
+      set cone {}
+      while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+              continue
+            }
+            foreach driver [$net getITerms] {
+              if {![$driver isOutputSignal]} {
+                continue
+              }
+              set cell [$driver getInst]
+              set name [$cell getName]
+              if {[dict exists $seen $name]} {
+                continue
+              }
+              dict set seen $name 1
+              set master [$cell getMaster]
+              if {[$master isSequential] || [$master isBlock]} {
+                continue
+              }
+              lappend cone $cell
+              lappend next $cell
+            }
+          }
+        }
+        set front $next
+      }
+      dict set cones $lane $cone
+    }
+    return $cones
+  }
+}

@@ -5,6 +5,39 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Global-placement trials undone (place_pre.tcl)
+# ----------------------------------------------------------------------------
+# Density caps are partial blockages, which the detailed placer would take
+# as full ones (DPL-0036). Lane regions bind the global placement only: the
+# buffers that repair and the clock tree add later join no group. The
+# pin-escape keep-outs, taken out with the lane regions, are put back from
+# the plan, as macros.tcl made them, ahead of legalization.
+set crf_undone 0
+foreach crf_blockage [$block getBlockages] {
+  if {[$crf_blockage getMaxDensity] > 0.0 && [$crf_blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $crf_blockage
+    incr crf_undone
+  }
+}
+foreach crf_group [$block getGroups] {
+  odb::dbGroup_destroy $crf_group
+  incr crf_undone
+}
+foreach crf_region [$block getRegions] {
+  odb::dbRegion_destroy $crf_region
+}
+if {$::env(CRF_LANE_REGIONS)} {
+  source [file join [file dirname [info script]] plan.tcl]
+  dict for {crf_key crf_keepout} [crf::pin_keepouts $block [crf::srams $block]] {
+    lassign $crf_keepout crf_x1 crf_y1 crf_x2 crf_y2
+    odb::dbBlockage_create $block [crf::dbu $block $crf_x1] [crf::dbu $block $crf_y1] \
+      [crf::dbu $block $crf_x2] [crf::dbu $block $crf_y2]
+    incr crf_undone
+  }
+}
+puts "scan_stitch.tcl: $crf_undone density caps, lane groups and keep-outs undone or put back"
+
+# ----------------------------------------------------------------------------
 # Netlist tracing
 # ----------------------------------------------------------------------------
 proc crf_driver {net} {

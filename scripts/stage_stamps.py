@@ -60,7 +60,8 @@ clock_period.txt                                            constraints/crf_func
 3_2_place_iop.odb             3_1_place_gp_skip_io.odb
 
 3_3_place_gp.odb              3_2_place_iop.odb             flow/scan_stitch.tcl
-                              2_floorplan.sdc
+                              2_floorplan.sdc               flow/place_pre.tcl
+                                                            flow/plan.tcl
 
 3_4_place_resized.odb         3_3_place_gp.odb              flow/supplies.tcl
                               2_floorplan.sdc
@@ -82,7 +83,7 @@ clock_period.txt                                            constraints/crf_func
 
 5_1_grt.odb                   4_cts.odb                     flow/fastroute.tcl
 5_1_grt.sdc                                                 flow/grt_pre.tcl
-(route.guide)
+(route.guide)                                               flow/plan.tcl
 
 5_2_route.odb                 5_1_grt.odb                   flow/route.mk
                                                             flow/grt_repair.tcl
