@@ -552,3 +552,139 @@ new flow have not run, and the ECO's tap trim has not run on a routed database. 
 ``ir`` check has not run on the new grid: run on run 29's clock-tree database (``-D stage=4_cts``)
 it stopped with "extraction found no routed net", so the figures in section 2 remain the flow's
 own estimate. Run 28's clock tree was not judged, and its repair was stopped.
+
+18 A pin-access reserve at global route and density caps (runs 31 to 33)
+========================================================================
+
+Run 29's detailed route (section 12) failed where its global route had seen room: the router's
+markers lay on M2, M4 and M3, between pin-access stubs and the wires beside them. Two changes
+were tried against that, each from an empty build of its own at 8 threads (run 32 at 4).
+
+- Run 31 is the flow of ``0fed15b`` from an empty build: the global route alone keeps 0.45, 0.35
+  and 0.30 of M2, M3 and M4 for pin access (``grt_pre.tcl``; it was 0.25 on each), and the
+  placement, which reads the floorplan's setting, is unchanged. It is also the first run of the
+  flow since the SDC change of ``756291d``.
+- Run 32 adds partial placement blockages for the global placement only, 45% over the north strip
+  from column C's west edge to 20 um into region E, and 55% over region E's west 20 um. Each cap
+  scales the cell share there by the ratio of run 29's pin densities (28.4 and 26.3 pins per um2)
+  to region W's 22.5.
+- Run 33 routes run 29's clock-tree database (run 24's placement) again with run 31's reserve,
+  so that the reserve is judged on a placement whose global route is known.
+
+.. table:: Runs 29, 31, 32 and 33 at global route
+
+   ================================ =========== =========== =========== ===========
+   Figure                           Run 29      Run 31      Run 32      Run 33
+   ================================ =========== =========== =========== ===========
+   Placement                        run 24's    its own     its own,    run 24's
+                                                            caps
+   Reserve on M2, M3, M4            0.25 each   0.45, 0.35, as run 31   as run 31
+                                                0.30
+   Overflow after layer assignment  0           446         3,055       624
+   of which M6                      0           223         1,699       443
+   Wire length, um                  1,137,069   1,333,422   1,490,400   1,310,628
+   Global route time                25 min 50 s 44 min      45 min      39 min
+   ================================ =========== =========== =========== ===========
+
+With the reserve, the horizontal layers no longer hold the traffic between regions W and E: the
+overflow in runs 31 and 33 is horizontal and lies over columns B and C at every height and in
+the north strip above them (run 31 by 20 um tile below), and the router's detours lengthen the
+wire by 15 to 17%. Run 32's caps pushed cells west, and region W's east half and column B's
+crossing overflowed. None of the three goes on to detailed routing, and the reserve is off again
+in the flow (``e6d2cca``, switch ``CRF_GRT_RESERVE``; the caps are ``CRF_DENSITY_CAPS``).
+
+::
+
+   y \ x    80   100   120   140   160
+    100     43    31    14    53     1
+     80     23     7     0    28     0
+     60     15     1     0    33     0
+     40     25    24    13    56    10
+     20      0    16    16    23     4
+
+19 Where the lanes stand, and what crosses the columns
+=====================================================
+
+The cause was looked for in the netlist. The lanes' cones (every combinational cell in the fan-in
+of the 256 lane result registers, back to registers: the crossbars, the bypass and the ALUs, about
+16,300 cells and 1,780 um2) stand mostly outside region W, where the plan puts them:
+
+.. table:: Cells of the lanes' cones by area of the core, after placement
+
+   ============ ========== ====================== ==========
+   Run          Region W   Columns and strips     Region E
+                           over them
+   ============ ========== ====================== ==========
+   29 (24's)    2,939      5,048                  8,275
+   31           3,699      3,720                  8,942
+   32 (caps)    6,357      3,936                  5,977
+   ============ ========== ====================== ==========
+
+Regions W and E are equally wide, but the plan gives region W the crossbar, the lanes and the
+issue logic on top of the same collector, write buffer and merge logic that region E holds, so
+the placer balances the density by moving the lanes east. Their selects then cross the columns
+to them, and the partial crossbar results cross back. In run 29's clock-tree database 1,816 signal
+nets span the core's centre line. Traced back through buffers to the cell that drives them, 523
+carry collector operands, 518 are driven by combinational cells (244 of them in region E, 160
+over the columns), 271 are the pass-through bus, 233 lane results, 42 the scan enable and about
+110 selects and controls from the issue logic. The plan counted about 800 operand and lane result
+nets and the 272 pass-through nets. Run 32 shows that region W cannot take all the lanes.
+
+The pin density by 20 um tile (all pins of standard cells over the tile's area) is highest in the
+same places: 27.5 to 29.4 pins per um2 in the north strip at x = 80 to 100 and 160 to 200 um in
+run 29, and 29.8 at the top of region E's west edge. Region W's interior reads 19 to 28.
+
+20 Lane regions and a reserve in the north strip alone (runs 34 to 37)
+=====================================================================
+
+Runs 34 and 35 split the lanes as the density allows: the cones of lanes 0 to 3 are bound to a
+band across region W and those of lanes 4 to 7 to a band across region E, each from the core's
+top edge down, as tall as its cells need at 55% (``place_pre.tcl``, switch ``CRF_LANE_REGIONS``).
+The bands hold only during the global placement. The placer treats a region as a fence, keeping
+nearly all other cells out (a probe with region W whole kept 1,008 others in it and raised the
+rest of the core's target density to 0.95), and it counts the pin-escape keep-outs as fixed area
+inside each region (GPL-0301 at 192%), so the keep-outs are taken out for that step and put back
+before legalization, which moved no cell more than 14.5 um (HPWL +3%). Run 34 keeps run 31's
+reserve at global route, run 35 does not. Run 36 is the flow of ``e6d2cca`` at global route on run
+31's clock-tree database (the placement does not depend on the reserve), and run 37 adds a reserve
+of 0.5 on M2 and M4 in the north strip over columns B and C only (``CRF_GRT_STRIP_RESERVE``).
+
+.. table:: Runs 34 to 37 at global route
+
+   ================================ =========== =========== =========== ===========
+   Figure                           Run 34      Run 35      Run 36      Run 37
+   ================================ =========== =========== =========== ===========
+   Placement                        lane        lane        run 31's    run 31's
+                                    regions     regions
+   Reserve                          core-wide   none        none        north strip
+   Overflow after layer assignment  1,433       87          60          1,053
+   of which M6                      -           53          20          750
+   Wire length, um                  1,496,715   1,393,495   1,241,066   1,384,830
+   Global route time                44 min      31 min      -           -
+   ================================ =========== =========== =========== ===========
+
+With the bands, 7,949 of the lanes' cells stand in region W, 7,785 in region E and 265 over the
+columns, and the comb-driven nets across the centre line fell from 518 to 237; but the operands
+of threads 4 to 7 now cross too (904 operand nets), and 1,859 nets span the centre line after
+placement, as many as before. The bands' tiles read 28.6 to 29.1 pins per um2. Run 35's overflow fell more
+slowly than run 29's or run 30's (8,560 against 2,939 and 2,892 after 5 iterations, 89 against 5
+and 32 after 20), and with its global-route parasitics, before repair, setup reads -2,211.0 ps
+(TNS -1,212 ns) and hold -484.1 ps, and the clock tree misses by far (insertion 896.8 ps, skew
+647.5 ps, port registers 268.1 ps from the mean, collector to lane result 594.8 ps). The lane
+regions are therefore off. Run 37's strip reserve moved the through traffic onto the M6 over the
+columns, which overflowed (750). Run 36, the flow as it stands, ends with 60 overflow units (M2
+16, M4 24, M6 20) and neither its timing nor its clock was read at global route.
+
+No run of this section meets the conditions for detailed routing, so none was routed. Runs 31 to
+37 ran side by side at 4 to 8 threads on this machine.
+
+21 Not done
+===========
+
+Section 17 stands. In addition: the global route of runs 36 and 37 was not read for timing or
+the clock; run 36 was not taken on to repair or detailed routing, since it ends with overflow.
+The crossing of the columns stays the binding limit: about 1,800 nets span the centre line
+against a horizontal supply there that holds them only with the platform's quarter reserve on
+M2 to M4, and the detailed router then fails in the north strip (section 12). What would lower
+that demand, a floorplan in which fewer signals cross between the SRAM columns, or what would add
+supply across them, has not been tried.

@@ -101,6 +101,20 @@ included. A dash means that the stage did not reach that figure.
                              in
                              iteration
                              2)
+   31    d8b22d1   base      5_1 global  -          -         -         446       -       -
+                             route
+   32    d8b22d1   cand-j    5_1 global  -          -         -         3,055     -       -
+                             route
+   33    d8b22d1   cand-g    5_1 global  -          -         -         624       -       -
+                             route
+   34    d8b22d1   cand-k    5_1 global  -          -         -         1,433     -       -
+                             route
+   35    d8b22d1   cand-k    5_1 global  -2,211.0   -1.212e6  -484.1    87        -       -
+                             route
+   36    d8b22d1   base      5_1 global  -          -         -         60        -       -
+                             route
+   37    d8b22d1   cand-n    5_1 global  -          -         -         1,053     -       -
+                             route
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -179,3 +193,8 @@ Records:
   to global route with the flow's own targets at 8 threads. Its repair row is ``grt_repair.tcl``
   of ``3998c9a`` run outside the flow with 6 threads. Its detailed-route row is the flow's route stage with 12
   threads, section 16; the DRC column is the router's count after iteration 1.
+- Runs 31 to 37: floorplan-candidates.rst, sections 18 to 20: the pin-access reserve at global
+  route (runs 31, 33, 34), density caps (run 32), lane regions (runs 34, 35) and a reserve in the
+  north strip alone (run 37), all judged at global route and none routed; run 36 is the flow of
+  ``e6d2cca`` at global route. Each is rebuilt with the switches of ``place_pre.tcl`` and
+  ``grt_pre.tcl`` from ``e6d2cca``.

@@ -142,6 +142,15 @@ checks, and prints its log when both are done.
   placement estimates (insertion 324.1 ps, skew 55.5 ps), read 635.3 ps of insertion and 329.2 ps
   of skew once routed, and the hold misses (-114.3 ps at FF) are the capture clock's lateness
   (`runs/signoff-pass.rst`, section 2). The flow's answer so far is in the clock item below.
+- The crossing of the SRAM columns is the binding limit. About 1,800 nets span the core's centre
+  line after placement (the plan counted about 1,100), and the horizontal supply there holds
+  them only with the platform's quarter reserve on M2 to M4; with a larger reserve the global
+  route overflows over the columns (runs 31, 33, 34 and 37: 446 to 1,433). The lanes stand
+  mostly in region E and over the columns, not in region W as the plan has them; region W cannot
+  take them all (run 32), and splitting them between W and E moved the crossing to the operands
+  and left the clock and timing far worse at global route (run 35). The flow of `e6d2cca` ends
+  its global route with 60 overflow units (run 36). None of runs 31 to 37 was routed in detail
+  (`runs/floorplan-candidates.rst`, sections 18 to 21).
 - Run 29's detailed route was stopped at its two-hour limit with 13,542 violations after seven
   iterations (80,149 after the first). Of the 14,229 after iteration 5, 8,490 lie in the north
   strip between x = 120 and 180 um, over column C, and 4,617 along region E's west edge below it,
