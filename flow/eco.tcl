@@ -124,7 +124,13 @@ proc crf_eco {} {
       lappend locked $inst
     }
   }
-  log_cmd detailed_placement
+  # A buffer on a long wire over columns B and C can stand beyond the
+  # legalizer's default reach (grt_repair.tcl), so a failed legalization is
+  # run again with a reach of 80 by 40 um.
+  if {[catch {log_cmd detailed_placement} message]} {
+    puts "ECO: legalization failed ($message), run again with a reach of 80 by 40 um"
+    log_cmd detailed_placement -max_displacement {80 40}
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -51,15 +51,23 @@ proc crf_grt_legalize {block masters label} {
   log_cmd global_route -start_incremental
   # With every other cell locked, run 24's hold buffers found no free sites
   # near their pins (DPL-0036), so a failed legalization is run again with
-  # all cells free.
+  # all cells free. A buffer that repair_design puts on a long wire over
+  # columns B and C can stand 35 um from the nearest row, beyond the
+  # legalizer's default reach of 500 sites (27 um; run 36, wire23164), so
+  # the second and third tries reach max_reach um.
+  set max_reach {80 40}
   if {[catch {log_cmd detailed_placement} message]} {
     puts "GRT repair $label: legalization with unchanged cells locked failed ($message),\
-          run again with every cell free"
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+          run again with a reach of $max_reach um"
+    if {[catch {log_cmd detailed_placement -max_displacement $max_reach} message]} {
+      puts "GRT repair $label: legalization with unchanged cells locked failed ($message),\
+            run again with every cell free"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      log_cmd detailed_placement -max_displacement $max_reach
     }
-    set locked {}
-    log_cmd detailed_placement
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
