@@ -57,6 +57,7 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/taps.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -86,6 +87,14 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # regions (runs 34 and 35), see place_pre.tcl.
 export CRF_DENSITY_CAPS ?= 0
 export CRF_LANE_REGIONS ?= 0
+
+# Column plan (plan.tcl): centre (columns B and C back to back at the core's
+# centre, the plan of runs 19 to 37) or paired (columns A and B at the west
+# edge, C and D at the east edge, one logic region between B and C; runs 38
+# and 39). CRF_CHANNEL_ROWS = 0 takes the rows out of the channels beside
+# columns A and D in the paired plan (taps.tcl, run 39).
+export CRF_COLUMN_PLAN  ?= centre
+export CRF_CHANNEL_ROWS ?= 1
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supplies.tcl
 
 # ----------------------------------------------------------------------------
@@ -99,6 +108,7 @@ $(CRF_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_DIR)/config.mk
 $(CRF_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/floorplan.tcl \
                                   $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/fastroute.tcl
 $(CRF_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/plan.tcl
+$(CRF_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/plan.tcl
 $(CRF_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/pdn_release.tcl
 $(CRF_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_pre.tcl \
                                   $(FLOW_DIR)/plan.tcl

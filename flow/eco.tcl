@@ -107,7 +107,13 @@ proc crf_eco {} {
     error "ECO: the routed database holds no global routes to start from"
   }
   log_cmd global_route -start_incremental
-  crf_trim_taps $block ECO
+  # The tap trim is switched by CRF_TAP_TRIM (route.mk). On run 36's routed
+  # database the setup repair after it stopped with GRT-0703.
+  if {$::env(CRF_TAP_TRIM)} {
+    crf_trim_taps $block ECO
+  } else {
+    puts "eco.tcl: SRAM tap trim switched off (CRF_TAP_TRIM = 0, route.mk)"
+  }
   repair_design_helper
   log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
     -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose

@@ -43,11 +43,35 @@ namespace eval crf {
   # --------------------------------------------------------------------------
   # Bank halves by column, upper macro first, with the orientation that puts
   # the pin edge towards the region that uses it.
-  variable columns {
-    A {bank0_lo bank1_lo MY}
-    B {bank2_lo bank3_lo R0}
-    C {bank0_hi bank1_hi MY}
-    D {bank2_hi bank3_hi R0}
+  #
+  # Two column plans, chosen by CRF_COLUMN_PLAN:
+  #   centre  columns B and C back to back at the core's centre, region W
+  #           between A and B, region E between C and D. Every signal between
+  #           the two regions crosses 70 um of SRAM, where M6 is the only
+  #           horizontal layer (about 1,800 nets in runs 29 to 37).
+  #   paired  columns A and B at the west edge and C and D at the east edge.
+  #           B and C face one logic region between them, and A and D face a
+  #           channel of their own (channel_gap from macro to macro, halos
+  #           included), so only the nets of A and D cross an SRAM column.
+  variable column_plan [expr {[info exists ::env(CRF_COLUMN_PLAN)] \
+                                ? $::env(CRF_COLUMN_PLAN) : "centre"}]
+  variable channel_gap 12.096
+  if {$column_plan eq "centre"} {
+    variable columns {
+      A {bank0_lo bank1_lo MY}
+      B {bank2_lo bank3_lo R0}
+      C {bank0_hi bank1_hi MY}
+      D {bank2_hi bank3_hi R0}
+    }
+  } elseif {$column_plan eq "paired"} {
+    variable columns {
+      A {bank0_lo bank1_lo MY}
+      B {bank2_lo bank3_lo MY}
+      C {bank0_hi bank1_hi R0}
+      D {bank2_hi bank3_hi R0}
+    }
+  } else {
+    error "CRF_COLUMN_PLAN is $column_plan, not centre or paired"
   }
 
   proc um {block value} {
@@ -171,11 +195,25 @@ namespace eval crf {
 
     set bottom [expr {floor(($core_ly + $south + $halo) / $track_m4) * $track_m4}]
     set centre [snap [expr {($core_lx + $core_ux) / 2.0}] 0.054]
-    set x [dict create \
-             A $core_lx \
-             B [expr {$centre - $width}] \
-             C $centre \
-             D [expr {$core_ux - $width}]]
+    variable column_plan
+    variable channel_gap
+    if {$column_plan eq "paired"} {
+      set x [dict create \
+               A $core_lx \
+               B [expr {$core_lx + $width + $channel_gap}] \
+               C [expr {$core_ux - 2.0 * $width - $channel_gap}] \
+               D [expr {$core_ux - $width}]]
+      set west [list [expr {[dict get $x B] + $width + $halo}] $centre]
+      set east [list $centre [expr {[dict get $x C] - $halo}]]
+    } else {
+      set x [dict create \
+               A $core_lx \
+               B [expr {$centre - $width}] \
+               C $centre \
+               D [expr {$core_ux - $width}]]
+      set west [list [expr {$core_lx + $width + $halo}] [expr {$centre - $width - $halo}]]
+      set east [list [expr {$centre + $width + $halo}] [expr {$core_ux - $width - $halo}]]
+    }
     set top [expr {$bottom + 2.0 * $height + $stack_gap}]
 
     return [dict create \
@@ -184,8 +222,7 @@ namespace eval crf {
               upper [expr {$bottom + $height + $stack_gap}] \
               north_low [expr {$top + $halo}] \
               south_high [expr {$bottom - $halo}] \
-              west [list [expr {$core_lx + $width + $halo}] [expr {$centre - $width - $halo}]] \
-              east [list [expr {$centre + $width + $halo}] [expr {$core_ux - $width - $halo}]]]
+              west $west east $east]
   }
 }
 

@@ -30,8 +30,14 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # The ECO ahead of fill (eco.tcl) repairs the last misses on extracted
 # parasitics, and its detailed route takes the changed nets to zero
 # violations too.
-export CRF_ECO                  = 1
-export CRF_ECO_ROUTE_ITERATIONS = 64
+#
+# Off: on run 36's routed database the ECO's setup repair stopped with
+# GRT-0703 (no route segment reaches a pin) in the incremental global route,
+# with the SRAM tap trim (CRF_TAP_TRIM) and without it. Run 36 went on to
+# fill without the ECO; the cause is not traced.
+export CRF_ECO                  ?= 0
+export CRF_ECO_ROUTE_ITERATIONS ?= 64
+export CRF_TAP_TRIM             ?= 1
 
 # ----------------------------------------------------------------------------
 # Stage inputs

@@ -127,12 +127,30 @@ check settings/dont_use \
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Bank half, column and orientation, upper macro first in each column
-set plan {
-  bank0_lo {A MY upper} bank1_lo {A MY lower}
-  bank2_lo {B R0 upper} bank3_lo {B R0 lower}
-  bank0_hi {C MY upper} bank1_hi {C MY lower}
-  bank2_hi {D R0 upper} bank3_hi {D R0 lower}
+# Bank half, column and orientation, upper macro first in each column, by
+# the column plan (CRF_COLUMN_PLAN): B and C back to back at the centre, or
+# paired at the core's edges with one channel beside A and one beside D
+if {![info exists ::env(CRF_COLUMN_PLAN)]} {
+  puts "FAIL  settings: CRF_COLUMN_PLAN is not set"
+  exit 1
+}
+set column_plan $::env(CRF_COLUMN_PLAN)
+check settings/column_plan [expr {$column_plan in {centre paired}}] \
+  "CRF_COLUMN_PLAN is $column_plan, planned centre or paired"
+if {$column_plan eq "paired"} {
+  set plan {
+    bank0_lo {A MY upper} bank1_lo {A MY lower}
+    bank2_lo {B MY upper} bank3_lo {B MY lower}
+    bank0_hi {C R0 upper} bank1_hi {C R0 lower}
+    bank2_hi {D R0 upper} bank3_hi {D R0 lower}
+  }
+} else {
+  set plan {
+    bank0_lo {A MY upper} bank1_lo {A MY lower}
+    bank2_lo {B R0 upper} bank3_lo {B R0 lower}
+    bank0_hi {C MY upper} bank1_hi {C MY lower}
+    bank2_hi {D R0 upper} bank3_hi {D R0 lower}
+  }
 }
 set srams {}
 foreach inst [$block getInsts] {
@@ -188,8 +206,17 @@ check macros/column_A/west_edge [expr {$ax1 == [$core xMin]}] \
   "column A at x [um $ax1], core edge [um [$core xMin]]"
 check macros/column_D/east_edge [expr {$dx2 == [$core xMax]}] \
   "column D ends at x [um $dx2], core edge [um [$core xMax]]"
-check macros/columns_BC/centre [expr {$bx2 == $cx1 && abs($bx2 - $centre) <= $dbu}] \
-  "B ends at [um $bx2], C starts at [um $cx1], die centre [um $centre]"
+if {$column_plan eq "paired"} {
+  # Each channel is 12.096 um from macro to macro, halos included
+  set channel [expr {round(12.096 * $dbu)}]
+  check macros/channel_AB [expr {abs($bx1 - $ax2 - $channel) <= 1}] \
+    "A ends at [um $ax2], B starts at [um $bx1], planned 12.096 um apart"
+  check macros/channel_CD [expr {abs($dx1 - $cx2 - $channel) <= 1}] \
+    "C ends at [um $cx2], D starts at [um $dx1], planned 12.096 um apart"
+} else {
+  check macros/columns_BC/centre [expr {$bx2 == $cx1 && abs($bx2 - $centre) <= $dbu}] \
+    "B ends at [um $bx2], C starts at [um $cx1], die centre [um $centre]"
+}
 set stack_low [tcl::mathfunc::min {*}[lmap column {A B C D} {lindex [dict get $mid $column] 1}]]
 set stack_high [tcl::mathfunc::max {*}[lmap column {A B C D} {lindex [dict get $mid $column] 3}]]
 
@@ -363,8 +390,16 @@ proc expected_side {name} {
 }
 
 set layer_rule {north {M5 M7} south {M5 M7} west {M4 M6} east {M4 M6}}
-set region_west [list [expr {$ax2 + $halo_dbu}] [expr {$bx1 - $halo_dbu}]]
-set region_east [list [expr {$cx2 + $halo_dbu}] [expr {$dx1 - $halo_dbu}]]
+# Threads 0 to 7 export and write back under region W, threads 8 to 15
+# under region E; with paired columns these are the two halves of the one
+# logic region between B and C.
+if {$column_plan eq "paired"} {
+  set region_west [list [expr {$bx2 + $halo_dbu}] $centre]
+  set region_east [list $centre [expr {$cx1 - $halo_dbu}]]
+} else {
+  set region_west [list [expr {$ax2 + $halo_dbu}] [expr {$bx1 - $halo_dbu}]]
+  set region_east [list [expr {$cx2 + $halo_dbu}] [expr {$dx1 - $halo_dbu}]]
+}
 set pins {}
 set misses {side 0 layer 0 strip 0 half 0 north 0}
 foreach bterm [$block getBTerms] {

@@ -43,7 +43,8 @@ clock_period.txt                                            constraints/crf_func
 2_2_floorplan_macro.odb       2_1_floorplan.odb             flow/macros.tcl
 (2_2_floorplan_macro.tcl)     1_synth.sdc                   flow/plan.tcl
 
-2_3_floorplan_tapcell.odb     2_2_floorplan_macro.odb
+2_3_floorplan_tapcell.odb     2_2_floorplan_macro.odb       flow/taps.tcl
+                                                            flow/plan.tcl
 
 2_4_floorplan_pdn.odb         2_3_floorplan_tapcell.odb     flow/pdn.tcl
                                                             flow/plan.tcl
