@@ -251,3 +251,24 @@ is judged by the global routes of the candidates in runs 22 to 29 and by run 29'
                                                             remains its longest step, and the
                                                             aim is met only just.
    ==== ======== ========================================== ================================== =========================
+
+Runs 31 to 39 (runs record of the floorplan candidates, sections 18 to 24) take these findings
+further; where they change a row above, the later figure stands:
+
+- F1: ``signoff``'s ir check judged the grid on run 36's routed database: 1.38% (8.7 mV), pass.
+- F3: the row's "wrong as stated" holds for the two regions' own demand, but not for the column
+  crossing. About 1,800 nets span the core's centre line, of them 853 across the 70 um of columns
+  B and C with only M6 there, and the rest through the north strip, where run 29's and run 36's
+  detailed routes left most of their violations. The widths were not changed; the column
+  positions were, in the paired plan (runs 38 and 39): columns A and B at the west edge, C and D at
+  the east edge, one logic region between B and C. Run 39, with no rows in the channels beside A
+  and D, has no global-route overflow, 18% less wire than run 36 and setup +4.0 ps before repair.
+  It is a switch (``CRF_COLUMN_PLAN``), not yet the flow's plan, until its detailed route ends.
+- F5: routed, run 36 reads insertion 420.3 ps, skew 131.3 ps, port registers 56.7 ps and collector
+  to lane result 64.6 ps; the paired plan at global route reads 322.4, 92.8 (one early SRAM tap),
+  16.2 and 29.4 ps (run 39). Still open.
+- F6: run 36 ran eight detailed-route iterations, a command-line setting, and left 4,906
+  violations (run 29: 13,542 after seven); run 38 (paired, channel rows kept) left 2,966 after
+  seven. The ECO stopped with GRT-0703 on run 36 and is off. Still open.
+- F7: run 36's worst routed path is collector to lane result across the columns (-209.7 ps); in
+  the paired plan the collector and the lanes share one region. No RTL change.

@@ -16,12 +16,26 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The macro is not signed off. The only routed database so far is run 19's, made by the flow of
-commit ``66f4370``, and it fails sign-off on routing, DRC, LVS, slack, clocks and electrical
-checks (run record of ``make signoff`` end to end). The committed flow has since changed the
-floorplan (power grid, pin-escape keep-outs and placement density) and has not been run to GDS.
-Every figure in this document is therefore run 19's and is provisional, and the figures of the
-signed-off run will replace each of them. Where a figure was not measured, the text says so.
+The macro is not signed off. Two routed databases exist: run 19's, made by the flow of commit
+``66f4370`` (run record of ``make signoff`` end to end), and run 36's, from the present floorplan
+and grid with eight detailed-route iterations and no ECO (runs record of the floorplan
+candidates, section 22). Both fail sign-off; run 36 on routing, DRC, LVS, slack and electrical
+checks. The tables below are still run 19's, from its abstract, netlist and views; they were not
+read again from run 36. The pins are placed by the same script in both runs. Run 36's own figures
+where this document quotes a figure:
+
+- static IR drop 8.7 mV (1.38%) in sign-off's IR check, against run 19's 10.2 mV (1.62%);
+- power on the workload at SS 52.5 mW, of which 34.7 mW from the SRAMs' views and the
+  specification's 2 mW for each (an estimate, the views being typical only);
+- the two-instance row with run 36's views: worst setup 647.1 ps at SS and 927.3 ps at FF, worst
+  hold 157.4 ps at SS and 75.3 ps at FF, every link met;
+- clock with extracted parasitics: registers' mean arrival 363.6 ps, port registers up to 56.7 ps
+  from it (369 of 2,241 over the 30 ps budget);
+- view check: every arc of the late and early views within 10 ps at SS, TT and FF.
+
+The floorplan may still change (the paired column plan of runs 38 and 39 moves the SRAM columns,
+and with them the south export and writeback pins, which stand under the logic regions), and the figures of the signed-off run will replace each of these. Where a figure
+was not measured, the text says so.
 
 1 Abutment
 ==========

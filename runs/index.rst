@@ -115,6 +115,20 @@ included. A dash means that the stage did not reach that figure.
                              route
    37    d8b22d1   cand-n    5_1 global  -          -         -         1,053     -       -
                              route
+   36    d8b22d1   base      repair at   -56.5      -206      +9.7      -         -       -
+                             global
+                             route
+   36    d8b22d1   base      6_final     -209.7     -27,764   -7.7      60        4,906   -
+                             (8 DRT
+                             iterations,
+                             no ECO,
+                             signoff)
+   38    d8b22d1   cand-o    5_1 global  -80.9      -8,626    -21.9     40        -       -
+                             route
+   38    d8b22d1   cand-o    5_2 DRT (7  +10.4      0         +10.0     40        2,966   -
+                             iterations)
+   39    d8b22d1   cand-p    5_1 global  +4.0       0         +1.9      0         -       -
+                             route
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -198,3 +212,13 @@ Records:
   north strip alone (run 37), all judged at global route and none routed; run 36 is the flow of
   ``e6d2cca`` at global route. Each is rebuilt with the switches of ``place_pre.tcl`` and
   ``grt_pre.tcl`` from ``e6d2cca``.
+- Run 36 routed: floorplan-candidates.rst, section 22. Run 36's global route taken on by the flow
+  of ``bf6cb7d`` from the route stage, with ``DETAILED_ROUTE_END_ITERATION=7`` and ``CRF_ECO=0``
+  on the command line, then ``signoff run -j 4 --record`` and the own checks on its database. The
+  repair row is the repair inside the route stage, with global-route parasitics; the 6_final row
+  gives ``signoff``'s slack figures (extracted parasitics) and the router's count after its eighth
+  iteration.
+- Runs 38 and 39: floorplan-candidates.rst, sections 23 and 24, the paired column plan from run
+  36's synthesis, without (38) and with (39) the channel rows taken out; global route at 4 and 3
+  threads, route stage at 10 and 11 threads with ``DETAILED_ROUTE_END_ITERATION=6``. The 5_2 row's
+  timing is the repair's inside the stage.

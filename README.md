@@ -9,35 +9,33 @@ and shift operations, and merges the results back into thread order. A 512-bit e
 return path and a register ring pass through from west to east, so that four instances abut in a
 row.
 
-![crf after the clock tree (run 13): SRAM columns A to D and the standard-cell regions](runs/crf_cts.png)
+![crf routed (run 36): columns A to D, the regions between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run36_routed.png)
 
-The design is not signed off. The RTL is frozen at `d8b22d1`, with the outline that the 48%
+The design is not signed off, and release 1.0 has not been made: no `v1.0` tag exists. The best
+routed database so far is run 36's. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
-118.800 um. `make signoff` has run end to end on the full design from an empty build (run 19):
-the flow to GDS, with timing repaired on global-route parasitics ahead of one detailed-route
-iteration, then `signoff run` and every own check. Sign-off's verdict is SIGNOFF FAIL: 22 checks
-pass, and routing, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending`
-with its figures; with those rows in place, a second `signoff run` on the same GDS reads SIGNOFF
-OPEN. The design is dirty: 252,550 detailed-route violations after the router's
-first iteration, setup -352.2 ps at SS and hold -114.3 ps at FF, and a clock tree skewed by the
-global router's detours (`runs/signoff-pass.rst`).
+118.800 um.
 
-Closure has started at the floorplan. Nine candidates were judged at global route (runs 22 to 30,
-`runs/floorplan-candidates.rst`), and the flow now has a sparser power grid over the cells, an M6
-pair across each SRAM, pin-escape keep-outs beside the SRAM pin bands, a placement density held
-with them, slew repair after the clock-gate copies, repeaters on the clock trunk, a balanced tree
-for the scan enable, a global route that takes the critical nets first with resistance-aware
-layers, the detailed router set to run to zero violations, and the ECO switched on. On run 24's placement
-(run 29) the global route has no overflow and setup +9.8 ps and hold +10.0 ps after the repair on
-its parasitics, but its detailed route was stopped at the two-hour limit with 13,542 violations,
-gathered in the north strip over column C. The committed flow from an empty build (run 30) places
-differently and reads -8.6 ps after that repair, with a clock feeder routed long, and its
-detailed route started worse than run 29's (63,560 violations after two iterations against
-43,681) before it was stopped. The new flow has
-not yet run to GDS or through `signoff`, so every routed figure below is still run 19's, from the
-flow of `66f4370`.
+Run 36 is the flow's floorplan (columns B and C back to back at the core's centre) from an empty
+build of `0fed15b` through the clock tree and global route, then the flow of `bf6cb7d` from the
+route stage on, with two settings given on the command line: eight detailed-route iterations
+(`DETAILED_ROUTE_END_ITERATION=7`) and no ECO (`CRF_ECO=0`; the ECO stopped with GRT-0703 and is
+now off in `flow/route.mk`). Its `signoff run` gives SIGNOFF FAIL: 22 checks pass, among them ir
+(1.38%), gatesim, equiv, power and the timing-constraint checks; routing (4,906 router
+violations), drc, lvs (261 shorts), slack (setup -209.7 ps, hold -7.7 ps) and electrical (973 slew
+misses at SS) stay open under `signoff/pending`, and clocks failed only on run 19's stale pending row, which is now
+removed, since every clock item passes. Of the own checks only clock-check fails (insertion 420.3 ps,
+skew 131.3 ps). The violations gather in the north strip over column C, where the traffic between
+regions W and E that does not cross on M6 runs (`runs/floorplan-candidates.rst`, section 22).
 
-![crf routed (run 19), the flow's routing image; white crosses are violation markers](runs/crf_routed.png)
+The cause is now removed at the floorplan, but not yet in the flow's default. With the paired
+column plan (`CRF_COLUMN_PLAN=paired CRF_CHANNEL_ROWS=0`: columns A and B at the west edge, C and
+D at the east edge, one logic region between B and C, no rows in the channels beside A and D) the
+global route has no overflow after 15 congestion iterations, the wire is 18% shorter than run
+36's, and setup reads +4.0 ps and hold +1.9 ps with global-route parasitics before any repair
+(run 39, section 23). Its detailed route had not ended when this release was made.
+
+![the paired column plan (run 39): SRAMs grey, pin-escape keep-outs blue, no global-route overflow](runs/crf_run39_congestion.png)
 
 ## Targets and results
 
@@ -48,30 +46,30 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +7.0 ps after the clock tree and repair, placement parasitics, one corner a session (run 15); -352.2 ps (8,935 endpoints, TNS -1,252 ns) in `signoff`'s slack check on the routed design, extracted parasitics (run 19). The present flow with global-route parasitics: -96.8 ps before the repair on them and +9.8 ps after it (run 29), -774.3 ps and -8.6 ps from an empty build (run 30), not yet routed | run 15, run 19, runs 29 and 30 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38) | run 36, runs 38 and 39 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps after 4,366 hold buffers (run 15); -114.3 ps (105 endpoints) in `signoff`'s slack check, the capture clock late by the tree's detours (run 19). The present flow with global-route parasitics after repair: +10.0 ps (run 29), +3.5 ps (run 30) | run 15, run 19, runs 29 and 30 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan (run 39) | runs 36 and 39 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7; run 19 routed dirty: 252,550 violations after the router's one iteration, `signoff` 111,140 rule markers, 69,238 traced shorts, 0 opens. The present flow: no overflow after 30 congestion iterations (run 29), 1 after layer assignment (run 30); run 29's detailed route stopped at its two-hour limit with 13,542 violations after iteration 6 | run 19, runs 29 and 30 |
+| Routing layers | M1 to M7 | M2 to M7. Run 36: 60 overflow units after global route, 4,906 violations after eight detailed-route iterations (stopped there), 0 of 66,190 nets open. Paired plan: no overflow (run 39); 2,966 violations after seven iterations with the channel rows kept (run 38) | runs 36, 38 and 39 |
 | SLVT share | at most 35% of cells | 11.43% of 66,899 cells in the routed design | run 19 |
-| Clock insertion delay | 350 ps at SS | 324.1 ps on placement estimates (run 15); 635.3 ps with the routed tree's extracted parasitics (run 19); with global-route parasitics 351.5 ps (run 29) and 557.5 ps (run 30) | run 15, run 19, runs 29 and 30 |
-| Clock skew, SRAMs included | 80 ps at SS | 55.5 ps on placement estimates (run 15); 329.2 ps routed (run 19); with global-route parasitics 108.7 ps, set by one early SRAM tap (70 ps once the ECO's trim is applied), and 309.4 ps (run 30) | run 15, run 19, runs 29 and 30 |
-| Port registers from the mean arrival | within 30 ps | 17.2 ps on placement estimates (run 15); 153.9 ps routed, and 144.8 ps in `signoff`'s clocks check (run 19); with global-route parasitics 14.8 ps (run 29) and 142.2 ps (run 30) | run 15, run 19, runs 29 and 30 |
-| Collector to lane result skew | under 20 ps | 20.5 ps on placement estimates (run 15); 264.7 ps routed (run 19); with global-route parasitics 26.8 ps (run 29) and 67.3 ps (run 30) | run 15, run 19, runs 29 and 30 |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 10.2 mV (1.62%), `signoff`'s ir check with ideal supplies on the M7 pins (run 19). The present grid: 1.60% on VDD and 1.36% on VSS, the flow's own estimate on run 19's placement, not yet judged by `signoff` | run 19 |
-| Liberty views against extracted timing | within 10 ps | late and early views within 0.3 ps at SS, TT and FF of the routed design's extracted SPEF | run 19 |
-| Two-instance row at SS and FF | setup and hold met | met with the routed views: worst setup 703.6 ps at SS and 936.7 ps at FF, worst hold 190.9 ps at SS and 100.0 ps at FF, on `pass` | run 19 |
-| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 19 |
-| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 19 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 100% and 100% | run 19 |
-| Coverage | 90% of lines and branches | 100% of lines and branches (526 and 197 at `7629746`) | run 19, CI |
-| Power | no target | 53.0 mW on the bench's workload at SS: 18.3 mW in the standard cells, 18.7 mW from the SRAMs' views (an estimate, their views being typical only) and 16.0 mW that the specification's limits add as 2 mW for each SRAM | run 19 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc (9,486 markers on 65 of 325 windows), lvs (1,207 shorts), slack, clocks and electrical (1,180 slew misses at SS) fail; 22 checks pass; antenna N/A (no rules in the kit) | run 19 |
+| Clock insertion delay | 350 ps at SS | 420.3 ps routed, extracted (run 36); 322.4 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
+| Clock skew, SRAMs included | 80 ps at SS | 131.3 ps routed (run 36); 92.8 ps with global-route parasitics in the paired plan, set by one early SRAM tap (run 39) | runs 36 and 39 |
+| Port registers from the mean arrival | within 30 ps | 56.7 ps routed, 369 of 2,241 over (run 36; `signoff`'s clocks check passes its own spread limit); 16.2 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
+| Collector to lane result skew | under 20 ps | 64.6 ps routed (run 36); 29.4 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%), `signoff`'s ir check on the present grid, pass | run 36 |
+| Liberty views against extracted timing | within 10 ps | late and early views within 10 ps at SS, TT and FF of run 36's extracted SPEF (view-check passes); the views are built, not committed | run 36 |
+| Two-instance row at SS and FF | setup and hold met | met with run 36's views: worst setup 647.1 ps at SS and 927.3 ps at FF, worst hold 157.4 ps at SS and 75.3 ps at FF | run 36 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 36 |
+| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 36 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes | run 36 |
+| Coverage | 90% of lines and branches | `signoff`'s coverage check passes | run 36, CI |
+| Power | no target | 52.5 mW on the bench's workload at SS, of which 34.7 mW from the SRAMs (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 36 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc (12 of 15 items), lvs (261 shorts), slack and electrical (973 slew misses at SS) open; clocks failed only on run 19's stale pending row (removed); antenna N/A (no rules in the kit) | run 36 |
 
 ## Test command
 
@@ -131,46 +129,33 @@ checks, and prints its log when both are done.
 
 ## Open items
 
-- `make signoff` ran end to end once (run 19) and failed: routing, drc, lvs, slack, clocks and
-  electrical in `signoff`, and `clock-check` among the own checks. Each miss stands in
-  `signoff/pending` with its figures; the own check's rows have keys of the project's own
-  (`own:clock-check:*`). Run 19's pass was dirty by setting: its detailed router stopped after
-  the first iteration (252,550 violations left) and the ECO on the routed database was off. The
-  flow now runs the router to zero violations within its 64 iterations and the ECO after it
-  (`flow/route.mk`), but no run has yet completed a detailed route with these settings.
-- In run 19 the global router detoured the clock nets around the crowding. The tree, balanced on
-  placement estimates (insertion 324.1 ps, skew 55.5 ps), read 635.3 ps of insertion and 329.2 ps
-  of skew once routed, and the hold misses (-114.3 ps at FF) are the capture clock's lateness
-  (`runs/signoff-pass.rst`, section 2). The flow's answer so far is in the clock item below.
-- The crossing of the SRAM columns is the binding limit. About 1,800 nets span the core's centre
-  line after placement (the plan counted about 1,100), and the horizontal supply there holds
-  them only with the platform's quarter reserve on M2 to M4; with a larger reserve the global
-  route overflows over the columns (runs 31, 33, 34 and 37: 446 to 1,433). The lanes stand
-  mostly in region E and over the columns, not in region W as the plan has them; region W cannot
-  take them all (run 32), and splitting them between W and E moved the crossing to the operands
-  and left the clock and timing far worse at global route (run 35). The flow of `e6d2cca` ends
-  its global route with 60 overflow units (run 36). None of runs 31 to 37 was routed in detail
-  (`runs/floorplan-candidates.rst`, sections 18 to 21).
-- Run 29's detailed route was stopped at its two-hour limit with 13,542 violations after seven
-  iterations (80,149 after the first). Of the 14,229 after iteration 5, 8,490 lie in the north
-  strip between x = 120 and 180 um, over column C, and 4,617 along region E's west edge below it,
-  mostly on M2 to M4 and on the nets of the fanout repair's buffers that distribute the crossbar's
-  selects (`runs/floorplan-candidates.rst`, section 12). The global route saw no overflow there,
-  and the cells fill less of that strip (52 to 58%) than of region W (68%), which routed nearly
-  clean. The cause is to be removed at placement; a probe shows that the placer honours a partial
-  blockage there (34.0% of the strip under cells plain, 18.4% with a 50% blockage), but no such
-  candidate has been routed.
-- The clock tree misses its limits on the global routes. Run 29: insertion 351.5 ps, skew
-  108.7 ps (one SRAM tap 37 ps early of the others), collector to lane result 26.8 ps; the port
-  registers pass at 14.8 ps. Run 30, the committed flow from an empty build: insertion 557.5 ps,
-  skew 309.4 ps, port registers 142.2 ps, collector to lane result 67.3 ps, from a feeder to the
-  export buffer's clock gates that the global route made long (500.9 ps of slew at their clock
-  pins after repair). The tree is still balanced on placement estimates, and the heads are not
-  balanced again on the routes. The ECO trims early SRAM taps (`flow/tap_trim.tcl`), which took
-  run 29's skew to 70 ps in a test session on its global route, but the trim has not run on a
-  routed database. A double-spacing rule on the trunk and feeders is not applied, because the
-  global router drops such rules one net at a time wherever congestion is left and reruns all its
-  iterations (runs 22, 23 and 27).
+- Not signed off, and release 1.0 not made. Run 36 is the best routed database: SIGNOFF FAIL with
+  routing, drc, lvs, slack and electrical open in `signoff/pending`, and clock-check failing among
+  the own checks. It ran eight detailed-route iterations on the command line's setting, where the
+  flow's own setting runs to zero violations within 64, and no ECO. `make signoff` from a clean
+  checkout at the pinned thread count has not run on the present flow; `signoff run --release`
+  has not run. The views (LEF and Liberty) are built from run 36 and pass view-check and
+  row-check, but are not committed or listed as `[[rebuilt]]`, and `doc/integration.rst` is not
+  brought up to run 36.
+- The ECO on the routed database stopped in its setup repair with GRT-0703 on run 36, with and
+  without the SRAM tap trim; the cause is not traced, and the ECO is off (`CRF_ECO ?= 0`). So the
+  tap trim has still not run on a routed database, and the routed setup, hold and slew misses of
+  run 36 are unrepaired.
+- The floorplan's crossing between regions W and E is the cause of run 29's and run 36's detailed-
+  route violations (north strip over column C). The paired column plan removes it (runs 38 and 39,
+  `runs/floorplan-candidates.rst`, section 23) but is a switch, not the default: run 38, with rows
+  in the channels, left 2,966 router violations after seven iterations, 2,669 of them in the
+  north-west corner where the west ports enter above column A (not traced); run 39 (no channel
+  rows) has no global-route overflow and met timing before repair, and its detailed route had not
+  ended at this landing. `scripts/routing_budget.tcl` still names its regions after the centre
+  plan, so its table for a paired run is mislabelled. The specification's floorplan section still
+  describes the centre plan.
+- The clock tree misses its limits routed (run 36: insertion 420.3 ps, skew 131.3 ps, port
+  registers 56.7 ps, collector to lane result 64.6 ps). In the paired plan at global route only
+  skew (92.8 ps, one early SRAM tap) and collector to lane result (29.4 ps) miss (run 39). A
+  double-spacing rule on the trunk and feeders is not applied, because the global router drops
+  such rules one net at a time wherever congestion is left and reruns all its iterations (runs
+  22, 23 and 27).
 - The timing at global route depends on where the router detours a few long nets. With the
   critical tenth of the nets first and resistance-aware layers, run 29 read -96.8 ps before
   repair against run 27's -887.0 ps, but run 30, whose placement differs from run 24's, read
@@ -190,15 +175,14 @@ checks, and prints its log when both are done.
   it to run 28's critical-net order, and no run had it alone); run 28's clock tree and its
   repair, which was stopped; the heads of run 27's tree, and why its setup TNS grew against run
   24's (`runs/floorplan-candidates.rst`, sections 8 and 11).
-- `signoff`'s ir check has not judged the present power grid: it needs a routed database, and on
-  run 29's clock-tree database it stopped with "extraction found no routed net". The flow's own
-  estimate on run 19's placement is 1.60% on VDD and 1.36% on VSS.
+- `signoff`'s ir check judged the present grid for the first time on run 36's routed database:
+  1.38% (8.7 mV), pass.
 - The router's 252,550 violations after run 19's repair at global route are traced to the 6,327
   repair cells legalized into bins that were already full: at equal utilization such bins held two
   to three times the markers (`runs/floorplan-candidates.rst`, section 5). The trace counts the
   first 10,000 markers of each kind in the router's report, 60,000 of the 252,550.
-- The DRC deck of `signoff` ran on 65 of the die's 325 windows (its sampling); the other windows
-  are not judged in run 19.
+- The DRC deck of `signoff` runs on a sample of the die's windows (65 of 325 in run 19); the other
+  windows are not judged.
 - The last-row load mutant of `crf_issue` is set aside by `signoff` without proof in the default
   draw. `scripts/prove_last_load.tcl` proves it equivalent with `scan_en` held at 0, as the
   sign-off configuration holds it for the RTL, in three checks that took 1 min 14 s, and fails on
