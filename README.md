@@ -107,8 +107,9 @@ Verilator 5, Icarus Verilog 13, OpenSTA (`sta`) and Python 3 with pytest (Debian
 off. The flow is set to 8 threads (`NUM_CORES` in `flow/config.mk`), and repeats exactly at a fixed
 thread count: run 17's synthesis, floorplan, placement and clock tree, made with 8, equal run 11's
 and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
-global routing and everything after it with 12 (`make signoff NUM_CORES=12`), and run 29 its
-route stage with 12. `make signoff` runs
+global routing and everything after it with 12 (`make signoff NUM_CORES=12`), run 29 its
+route stage with 12, and run 36 its route stage, fill, final report and GDS with 12 and its
+`signoff run` with `-j 4`. `make signoff` runs
 `signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
 checks, and prints its log when both are done.
 
@@ -145,7 +146,8 @@ checks, and prints its log when both are done.
   route violations (north strip over column C). The paired column plan removes it (runs 38 and 39,
   `runs/floorplan-candidates.rst`, section 23) but is a switch, not the default: run 38, with rows
   in the channels, left 2,966 router violations after seven iterations, 2,669 of them in the
-  north-west corner where the west ports enter above column A (not traced); run 39 (no channel
+  north-west corner where the west ports' nets enter above column A and run east over columns A
+  and B (a spread of those pins was not tried); run 39 (no channel
   rows) has no global-route overflow and met timing before repair, and its detailed route had not
   ended at this landing. `scripts/routing_budget.tcl` still names its regions after the centre
   plan, so its table for a paired run is mislabelled. The specification's floorplan section still
