@@ -129,6 +129,10 @@ included. A dash means that the stage did not reach that figure.
                              iterations)
    39    d8b22d1   cand-p    5_1 global  +4.0       0         +1.9      0         -       -
                              route
+   39    d8b22d1   cand-p    6_final (7  -55.3      -3,295    -10.6     0         560     -
+                             DRT
+                             iterations,
+                             no ECO)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -218,7 +222,9 @@ Records:
   repair row is the repair inside the route stage, with global-route parasitics; the 6_final row
   gives ``signoff``'s slack figures (extracted parasitics) and the router's count after its eighth
   iteration.
-- Runs 38 and 39: floorplan-candidates.rst, sections 23 and 24, the paired column plan from run
+- Runs 38 and 39: floorplan-candidates.rst, sections 23 and 24 (run 39's 6_final row: the
+  slack of its unfinished ``signoff run``, extracted parasitics, and the router's count after
+  its seventh iteration), the paired column plan from run
   36's synthesis, without (38) and with (39) the channel rows taken out; global route at 4 and 3
   threads, route stage at 10 and 11 threads with ``DETAILED_ROUTE_END_ITERATION=6``. The 5_2 row's
   timing is the repair's inside the stage.

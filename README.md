@@ -33,7 +33,11 @@ column plan (`CRF_COLUMN_PLAN=paired CRF_CHANNEL_ROWS=0`: columns A and B at the
 D at the east edge, one logic region between B and C, no rows in the channels beside A and D) the
 global route has no overflow after 15 congestion iterations, the wire is 18% shorter than run
 36's, and setup reads +4.0 ps and hold +1.9 ps with global-route parasitics before any repair
-(run 39, section 23). Its detailed route had not ended when this release was made.
+(run 39, section 23). Routed with the same seven-iteration setting, no ECO, it left 560 router
+violations (run 36: 4,906 after eight) and reads setup -55.3 ps and hold -10.6 ps in `signoff`'s
+slack check with extracted parasitics, 163 and 26 endpoints; its `signoff run` did not end
+within the session, so it has no verdict (section 24). The paired plan is the candidate for the
+flow's default once a route of it runs to zero violations.
 
 ![the paired column plan (run 39): SRAMs grey, pin-escape keep-outs blue, no global-route overflow](runs/crf_run39_congestion.png)
 
@@ -46,21 +50,21 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38) | run 36, runs 38 and 39 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38). Paired plan routed: -55.3 ps (163 endpoints) in `signoff`'s slack check (run 39, no ECO, no verdict) | run 36, runs 38 and 39 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan (run 39) | runs 36 and 39 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan and -10.6 ps (26 endpoints) routed (run 39) | runs 36 and 39 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7. Run 36: 60 overflow units after global route, 4,906 violations after eight detailed-route iterations (stopped there), 0 of 66,190 nets open. Paired plan: no overflow (run 39); 2,966 violations after seven iterations with the channel rows kept (run 38) | runs 36, 38 and 39 |
+| Routing layers | M1 to M7 | M2 to M7. Run 36: 60 overflow units after global route, 4,906 violations after eight detailed-route iterations (stopped there), 0 of 66,190 nets open. Paired plan: no overflow (run 39); 2,966 violations after seven iterations with the channel rows kept (run 38), 560 without them (run 39) | runs 36, 38 and 39 |
 | SLVT share | at most 35% of cells | 11.43% of 66,899 cells in the routed design | run 19 |
-| Clock insertion delay | 350 ps at SS | 420.3 ps routed, extracted (run 36); 322.4 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
-| Clock skew, SRAMs included | 80 ps at SS | 131.3 ps routed (run 36); 92.8 ps with global-route parasitics in the paired plan, set by one early SRAM tap (run 39) | runs 36 and 39 |
-| Port registers from the mean arrival | within 30 ps | 56.7 ps routed, 369 of 2,241 over (run 36; `signoff`'s clocks check passes its own spread limit); 16.2 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
-| Collector to lane result skew | under 20 ps | 64.6 ps routed (run 36); 29.4 ps with global-route parasitics in the paired plan (run 39) | runs 36 and 39 |
+| Clock insertion delay | 350 ps at SS | 420.3 ps routed, extracted (run 36); 322.4 ps with global-route parasitics and 357.5 ps routed in the paired plan (run 39) | runs 36 and 39 |
+| Clock skew, SRAMs included | 80 ps at SS | 131.3 ps routed (run 36); 92.8 ps with global-route parasitics in the paired plan, set by one early SRAM tap, and 108.7 ps routed (run 39) | runs 36 and 39 |
+| Port registers from the mean arrival | within 30 ps | 56.7 ps routed, 369 of 2,241 over (run 36; `signoff`'s clocks check passes its own spread limit); 16.2 ps with global-route parasitics and 31.0 ps routed in the paired plan (run 39) | runs 36 and 39 |
+| Collector to lane result skew | under 20 ps | 64.6 ps routed (run 36); 29.4 ps with global-route parasitics and 49.9 ps routed in the paired plan (run 39) | runs 36 and 39 |
 | Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%), `signoff`'s ir check on the present grid, pass | run 36 |
 | Liberty views against extracted timing | within 10 ps | late and early views within 10 ps at SS, TT and FF of run 36's extracted SPEF (view-check passes); the views are built, not committed | run 36 |
 | Two-instance row at SS and FF | setup and hold met | met with run 36's views: worst setup 647.1 ps at SS and 927.3 ps at FF, worst hold 157.4 ps at SS and 75.3 ps at FF | run 36 |
@@ -148,8 +152,10 @@ checks, and prints its log when both are done.
   in the channels, left 2,966 router violations after seven iterations, 2,669 of them in the
   north-west corner where the west ports' nets enter above column A and run east over columns A
   and B (a spread of those pins was not tried); run 39 (no channel
-  rows) has no global-route overflow and met timing before repair, and its detailed route had not
-  ended at this landing. `scripts/routing_budget.tcl` still names its regions after the centre
+  rows) has no global-route overflow and met timing before repair; its detailed route, stopped
+  by its setting after seven iterations, left 560 violations (falling 41% in the last), and its
+  `signoff run` did not end. Routed, its clock misses insertion (357.5 ps), skew (108.7 ps), port
+  registers (31.0 ps, 23 of 2,239 over) and collector to lane result (49.9 ps). `scripts/routing_budget.tcl` still names its regions after the centre
   plan, so its table for a paired run is mislabelled. The specification's floorplan section still
   describes the centre plan.
 - The clock tree misses its limits routed (run 36: insertion 420.3 ps, skew 131.3 ps, port
@@ -194,7 +200,8 @@ checks, and prints its log when both are done.
 - CI took 27 to 43 minutes on clean checkouts in earlier sessions (`bf69436`, `3203b4a`,
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
-  20-minute aim, and in 1,256 s on `2694950`, just over it, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
+  routing run, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
