@@ -268,7 +268,7 @@ further; where they change a row above, the later figure stands:
   to lane result 64.6 ps; the paired plan at global route reads 322.4, 92.8 (one early SRAM tap),
   16.2 and 29.4 ps (run 39). Still open.
 - F6: run 36 ran eight detailed-route iterations, a command-line setting, and left 4,906
-  violations (run 29: 13,542 after seven); run 38 (paired, channel rows kept) left 2,966 after
-  seven. The ECO stopped with GRT-0703 on run 36 and is off. Still open.
+  violations (run 29: 13,542 after seven); in the paired plan run 38 (channel rows kept) left
+  2,966 after seven and run 39 (no channel rows) 560, still falling 41% an iteration. The ECO stopped with GRT-0703 on run 36 and is off. Still open.
 - F7: run 36's worst routed path is collector to lane result across the columns (-209.7 ps); in
   the paired plan the collector and the lanes share one region. No RTL change.
