@@ -223,7 +223,7 @@ Records:
   gives ``signoff``'s slack figures (extracted parasitics) and the router's count after its eighth
   iteration.
 - Runs 38 and 39: floorplan-candidates.rst, sections 23 and 24 (run 39's 6_final row: the
-  slack of its unfinished ``signoff run``, extracted parasitics, and the router's count after
+  slack of its ``signoff run``, extracted parasitics, and the router's count after
   its seventh iteration), the paired column plan from run
   36's synthesis, without (38) and with (39) the channel rows taken out; global route at 4 and 3
   threads, route stage at 10 and 11 threads with ``DETAILED_ROUTE_END_ITERATION=6``. The 5_2 row's

@@ -35,8 +35,8 @@ global route has no overflow after 15 congestion iterations, the wire is 18% sho
 36's, and setup reads +4.0 ps and hold +1.9 ps with global-route parasitics before any repair
 (run 39, section 23). Routed with the same seven-iteration setting, no ECO, it left 560 router
 violations (run 36: 4,906 after eight) and reads setup -55.3 ps and hold -10.6 ps in `signoff`'s
-slack check with extracted parasitics, 163 and 26 endpoints; its `signoff run` did not end
-within the session, so it has no verdict (section 24). The paired plan is the candidate for the
+slack check with extracted parasitics, 163 and 26 endpoints; its `signoff run` gives SIGNOFF FAIL with
+22 checks passing (section 24). The paired plan is the candidate for the
 flow's default once a route of it runs to zero violations.
 
 ![the paired column plan (run 39): SRAMs grey, pin-escape keep-outs blue, no global-route overflow](runs/crf_run39_congestion.png)
@@ -50,7 +50,7 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38). Paired plan routed: -55.3 ps (163 endpoints) in `signoff`'s slack check (run 39, no ECO, no verdict) | run 36, runs 38 and 39 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38). Paired plan routed: -55.3 ps (163 endpoints) in `signoff`'s slack check (run 39, no ECO, SIGNOFF FAIL) | run 36, runs 38 and 39 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan and -10.6 ps (26 endpoints) routed (run 39) | runs 36 and 39 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
@@ -154,7 +154,7 @@ checks, and prints its log when both are done.
   and B (a spread of those pins was not tried); run 39 (no channel
   rows) has no global-route overflow and met timing before repair; its detailed route, stopped
   by its setting after seven iterations, left 560 violations (falling 41% in the last), and its
-  `signoff run` did not end. Routed, its clock misses insertion (357.5 ps), skew (108.7 ps), port
+  `signoff run` gives SIGNOFF FAIL (routing, drc, lvs with 67 shorts, slack and electrical open). Routed, its clock misses insertion (357.5 ps), skew (108.7 ps), port
   registers (31.0 ps, 23 of 2,239 over) and collector to lane result (49.9 ps). `scripts/routing_budget.tcl` still names its regions after the centre
   plan, so its table for a paired run is mislabelled. The specification's floorplan section still
   describes the centre plan.
