@@ -88,13 +88,15 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export CRF_DENSITY_CAPS ?= 0
 export CRF_LANE_REGIONS ?= 0
 
-# Column plan (plan.tcl): centre (columns B and C back to back at the core's
-# centre, the plan of runs 19 to 37) or paired (columns A and B at the west
-# edge, C and D at the east edge, one logic region between B and C; runs 38
-# and 39). CRF_CHANNEL_ROWS = 0 takes the rows out of the channels beside
-# columns A and D in the paired plan (taps.tcl, run 39).
-export CRF_COLUMN_PLAN  ?= centre
-export CRF_CHANNEL_ROWS ?= 1
+# Column plan (plan.tcl): paired (columns A and B at the west edge, C and D
+# at the east edge, one logic region between B and C; the flow's plan from
+# run 40) or centre (columns B and C back to back at the core's centre, the
+# plan of runs 19 to 37). CRF_CHANNEL_ROWS = 0 takes the rows out of the
+# channels beside columns A and D in the paired plan (taps.tcl). At global
+# route the paired plan without channel rows had no overflow where the
+# centre plan had 60, and 18% less wire (run 39 against run 36).
+export CRF_COLUMN_PLAN  ?= paired
+export CRF_CHANNEL_ROWS ?= 0
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supplies.tcl
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,10 @@
 # the flow's own repair after global routing:
 #   1. time both corners with parasitics estimated from the global routes;
 #   2. repair slew and capacitance, legalize, route the changed nets again;
-#   3. repair setup and hold, legalize, route the changed nets again.
+#   3. trim the SRAM clock taps (tap_trim.tcl), legalize, route again;
+#   4. repair setup and hold, legalize, route the changed nets again.
+# Its margins (route.mk) aim past the losses that run 39 showed between this
+# repair and sign-off's extracted timing.
 # Only new and resized cells move in each legalization. The global-route
 # stage keeps its overflow (backend.mk), so each incremental route is allowed
 # to keep it too. The detailed router then routes the repaired netlist.
@@ -19,6 +22,8 @@ if {!$::env(CRF_GRT_REPAIR)} {
   puts "grt_repair.tcl: repair on global-route parasitics switched off (CRF_GRT_REPAIR = 0)"
   return
 }
+
+source [file join [file dirname [info script]] tap_trim.tcl]
 
 # Changed nets are routed again as the global-route stage routed them.
 proc crf_resistance_aware {} {
@@ -102,16 +107,31 @@ proc crf_grt_repair {} {
   crf_grt_report "before repair, global-route parasitics"
 
   set masters [crf_grt_masters $block]
+  set ::env(SLEW_MARGIN) $::env(CRF_GRT_SLEW_MARGIN)
   repair_design_helper
+  unset ::env(SLEW_MARGIN)
   crf_grt_legalize $block $masters design
 
+  # The SRAM clock taps, trimmed towards the tree's lead on the registers'
+  # mean arrival (tap_trim.tcl), before setup and hold are repaired on them.
+  if {$::env(CRF_GRT_TAP_TRIM)} {
+    log_cmd estimate_parasitics -global_routing
+    set masters [crf_grt_masters $block]
+    crf_trim_taps $block "GRT repair"
+    crf_grt_legalize $block $masters taps
+  } else {
+    puts "grt_repair.tcl: SRAM tap trim switched off (CRF_GRT_TAP_TRIM = 0, route.mk)"
+  }
+
   log_cmd estimate_parasitics -global_routing
-  crf_grt_report "after repair_design, global-route parasitics"
+  crf_grt_report "after repair_design and the tap trim, global-route parasitics"
 
   set masters [crf_grt_masters $block]
-  log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
+  log_cmd repair_timing -setup -setup_margin $::env(CRF_GRT_SETUP_MARGIN) \
     -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose
-  log_cmd repair_timing -hold -hold_margin $::env(CRF_HOLD_MARGIN) \
+  # Hold buffers may spend the setup margin down to the flow's own, so that
+  # no hold repair is refused for a margin that setup repair could not reach.
+  log_cmd repair_timing -hold -hold_margin $::env(CRF_GRT_HOLD_MARGIN) \
     -setup_margin $::env(CRF_SETUP_MARGIN) -verbose
   crf_grt_legalize $block $masters timing
 

@@ -54,7 +54,7 @@ namespace eval crf {
   #           channel of their own (channel_gap from macro to macro, halos
   #           included), so only the nets of A and D cross an SRAM column.
   variable column_plan [expr {[info exists ::env(CRF_COLUMN_PLAN)] \
-                                ? $::env(CRF_COLUMN_PLAN) : "centre"}]
+                                ? $::env(CRF_COLUMN_PLAN) : "paired"}]
   variable channel_gap 12.096
   if {$column_plan eq "centre"} {
     variable columns {

@@ -16,6 +16,20 @@
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export CRF_GRT_REPAIR       = 1
 
+# Margins of that repair, past the SDC's uncertainties. In run 39 (paired
+# plan) setup fell from +11.9 ps after this repair to -55.3 ps in sign-off's
+# slack check on extracted parasitics, hold from +10.2 to -10.6 ps, and 269
+# pins at SS broke the 320 ps slew limit that none broke at global route. The
+# repair therefore aims past those losses: setup 70 ps, hold 30 ps, slew 20%.
+export CRF_GRT_SETUP_MARGIN ?= 70
+export CRF_GRT_HOLD_MARGIN  ?= 30
+export CRF_GRT_SLEW_MARGIN  ?= 20
+
+# The SRAM clock taps are trimmed in this repair (tap_trim.tcl), ahead of the
+# timing repair, since the skew of run 39 at global route (92.8 ps) was set by
+# one early tap (bank3_lo at 229.7 ps) and the ECO that held the trim is off.
+export CRF_GRT_TAP_TRIM ?= 1
+
 # ----------------------------------------------------------------------------
 # Iterations
 # ----------------------------------------------------------------------------
@@ -42,5 +56,6 @@ export CRF_TAP_TRIM             ?= 1
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-$(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl
+$(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl \
+                               $(FLOW_DIR)/tap_trim.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/tap_trim.tcl

@@ -14,10 +14,12 @@
 # and, for each region, the standard-cell area, the cell pins and the
 # global-route wire length per um2.
 #
-# Regions follow the specification's floorplan: columns A, B and C (one
-# region, back to back at the centre) and D over the height of the SRAM
-# stacks, regions W and E between them, and the north and south strips over
-# the full width above and below the stacks.
+# Regions follow the specification's floorplan. Paired plan: columns A and B
+# at the west edge with channel AB between them, the logic region L, columns
+# C and D at the east edge with channel CD, over the height of the SRAM
+# stacks. Centre plan: columns A, B and C (one region, back to back at the
+# centre) and D, regions W and E between them. Both: the north and south
+# strips over the full width above and below the stacks.
 
 foreach name {CRF_DB} {
   if {![info exists ::env($name)]} {
@@ -71,14 +73,33 @@ if {[llength $xs] != 4} {
 lassign $xs a b c d
 set stack_low [expr {int($stack_low)}]
 set stack_high [expr {int($stack_high)}]
-set regions [dict create \
-  A  [list [$core xMin] $stack_low [lindex $a 1] $stack_high] \
-  W  [list [lindex $a 1] $stack_low [lindex $b 0] $stack_high] \
-  BC [list [lindex $b 0] $stack_low [lindex $c 1] $stack_high] \
-  E  [list [lindex $c 1] $stack_low [lindex $d 0] $stack_high] \
-  D  [list [lindex $d 0] $stack_low [$core xMax] $stack_high] \
-  N  [list [$core xMin] $stack_high [$core xMax] [$core yMax]] \
-  S  [list [$core xMin] [$core yMin] [$core xMax] $stack_low]]
+# The column plan is read from the SRAMs' places: in the centre plan columns
+# B and C stand back to back (less than 20 um apart), in the paired plan the
+# logic region lies between them.
+if {[lindex $c 0] - [lindex $b 1] < 20 * $dbu} {
+  set plan centre
+  set regions [dict create \
+    A  [list [$core xMin] $stack_low [lindex $a 1] $stack_high] \
+    W  [list [lindex $a 1] $stack_low [lindex $b 0] $stack_high] \
+    BC [list [lindex $b 0] $stack_low [lindex $c 1] $stack_high] \
+    E  [list [lindex $c 1] $stack_low [lindex $d 0] $stack_high] \
+    D  [list [lindex $d 0] $stack_low [$core xMax] $stack_high] \
+    N  [list [$core xMin] $stack_high [$core xMax] [$core yMax]] \
+    S  [list [$core xMin] [$core yMin] [$core xMax] $stack_low]]
+} else {
+  set plan paired
+  set regions [dict create \
+    A  [list [$core xMin] $stack_low [lindex $a 1] $stack_high] \
+    AB [list [lindex $a 1] $stack_low [lindex $b 0] $stack_high] \
+    B  [list [lindex $b 0] $stack_low [lindex $b 1] $stack_high] \
+    L  [list [lindex $b 1] $stack_low [lindex $c 0] $stack_high] \
+    C  [list [lindex $c 0] $stack_low [lindex $c 1] $stack_high] \
+    CD [list [lindex $c 1] $stack_low [lindex $d 0] $stack_high] \
+    D  [list [lindex $d 0] $stack_low [$core xMax] $stack_high] \
+    N  [list [$core xMin] $stack_high [$core xMax] [$core yMax]] \
+    S  [list [$core xMin] [$core yMin] [$core xMax] $stack_low]]
+}
+puts "routing_budget: $plan column plan"
 
 # Overlap of two intervals
 proc overlap {a1 a2 b1 b2} {

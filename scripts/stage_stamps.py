@@ -88,6 +88,7 @@ clock_period.txt                                            constraints/crf_func
 
 5_2_route.odb                 5_1_grt.odb                   flow/route.mk
                                                             flow/grt_repair.tcl
+                                                            flow/tap_trim.tcl
 
 5_3_fillcell.odb              5_2_route.odb                 flow/eco.tcl
                                                             flow/route.mk
