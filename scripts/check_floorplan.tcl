@@ -249,6 +249,42 @@ foreach row [$block getRows] {
   }
 }
 check keepout/rows [expr {$rows_in == 0}] "$rows_in rows reach into an SRAM or its halo"
+# In the paired plan with CRF_CHANNEL_ROWS = 0 (taps.tcl) no row and no cell
+# stands in the channels beside columns A and D; with rows kept, they hold rows.
+if {$column_plan eq "paired"} {
+  set channel_rows [expr {[info exists ::env(CRF_CHANNEL_ROWS)] ? $::env(CRF_CHANNEL_ROWS) : ""}]
+  check settings/channel_rows [expr {$channel_rows in {0 1}}] \
+    "CRF_CHANNEL_ROWS is '$channel_rows', planned 0 or 1"
+  set channels [list [list $ax2 $stack_low $bx1 $stack_high] [list $cx2 $stack_low $dx1 $stack_high]]
+  set rows_in_channels 0
+  foreach row [$block getRows] {
+    foreach channel $channels {
+      if {[overlaps [box_list [$row getBBox]] $channel]} {
+        incr rows_in_channels
+        break
+      }
+    }
+  }
+  set cells_in_channels 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach channel $channels {
+      if {[overlaps [box_list [$inst getBBox]] $channel]} {
+        incr cells_in_channels
+        break
+      }
+    }
+  }
+  if {$channel_rows eq "0"} {
+    check keepout/channel_rows [expr {$rows_in_channels == 0 && $cells_in_channels == 0}] \
+      "$rows_in_channels rows and $cells_in_channels cells in the channels AB and CD, planned none"
+  } else {
+    check keepout/channel_rows [expr {$rows_in_channels > 0}] \
+      "$rows_in_channels rows in the channels AB and CD, planned kept"
+  }
+}
 # Global placement leaves cells unlegalized, and the rows decide where the
 # detailed placer puts them, so cells are held to the halos only once the
 # placement is legal.
