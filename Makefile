@@ -123,7 +123,17 @@ VIEWS      = $(CURDIR)/build/views/$(FLOW_VARIANT)
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 VIEW_ARGS  = CRF_VIEWS=$(VIEWS) CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
 
-.PHONY: views view-check row-check bad-inputs
+.PHONY: views view-check row-check bad-inputs publish-views
+
+# The LEF abstract and the late and early Liberty views at SS, TT and FF are
+# committed under views/, and signoff's [[rebuilt]] entries confirm that a
+# build reproduces them. The GDS, netlist, SDC and SPEF are built only.
+PUBLISHED_VIEWS = crf.lef crf_SS.lib crf_SS_early.lib crf_TT.lib crf_TT_early.lib \
+                  crf_FF.lib crf_FF_early.lib
+
+publish-views:
+	mkdir -p views
+	for file in $(PUBLISHED_VIEWS); do cp $(VIEWS)/$$file views/$$file || exit 1; done
 
 views:
 	for view in SS TT FF abstract; do \

@@ -262,46 +262,67 @@ clock reaches about 200 ps ahead of the registers.
 
 The outline is a rectangle about twice as wide as tall, sized for 48% starting utilization, where
 utilization is the synthesized standard-cell area with taps over the core area less the SRAMs and
-their halos. The floorplan splits the datapath by thread halves, so that every macro's pins face
-the logic that uses them and no bank's pins route across another macro. The regions are listed
-below from west to east.
+their halos. The SRAMs stand in four columns of two, paired at the core's west and east edges, so
+that one logic region lies between columns B and C and every macro's pins face either that region
+or a channel of its own. The regions are listed below from west to east; x is in um from the
+die's west edge.
 
 .. table:: Regions
 
-   ================ ======================================================================
-   Region           Placed there
-   ================ ======================================================================
-   Column A         bank 0 ``lo`` above bank 1 ``lo``, mirrored (MY), pins east
-   Region W         collector, merge and write path for threads 0 to 7, crossbar, lanes,
-                    issue
-   Column B         bank 2 ``lo`` above bank 3 ``lo``, unmirrored (R0), pins west
-   Column C         bank 0 ``hi`` above bank 1 ``hi``, mirrored (MY), pins east, back to back
-                    with column B at the centre
-   Region E         collector, merge and write path for threads 8 to 15
-   Column D         bank 2 ``hi`` above bank 3 ``hi``, unmirrored (R0), pins west
-   North strip      instruction buffer, pass-through registers at each end, ring node
-   South strip      export and writeback buffers
-   ================ ======================================================================
+   ================ =============== ========================================================
+   Region           x, um           Placed there
+   ================ =============== ========================================================
+   Column A         1.080-34.330    bank 0 ``lo`` above bank 1 ``lo``, mirrored (MY), pins
+                                    east into channel AB
+   Channel AB       34.330-46.426   no rows: the pin escape of column A
+   Column B         46.426-79.676   bank 2 ``lo`` above bank 3 ``lo``, mirrored (MY), pins
+                                    east into region L
+   Region L         79.676-162.460  collectors, merges and write paths of all threads,
+                                    crossbar, lanes, issue (rows from 81.676 to 160.460)
+   Column C         162.460-195.710 bank 0 ``hi`` above bank 1 ``hi``, unmirrored (R0),
+                                    pins west into region L
+   Channel CD       195.710-207.806 no rows: the pin escape of column D
+   Column D         207.806-241.056 bank 2 ``hi`` above bank 3 ``hi``, unmirrored (R0),
+                                    pins west into channel CD
+   North strip      whole width     instruction buffer, pass-through registers at each end,
+                                    ring node (y from 102.608 um)
+   South strip      whole width     export and writeback buffers (y up to 3.904 um)
+   ================ =============== ========================================================
 
-Operands of threads 8 to 15 (512 bits, in OC) and lane results (L by 32 bits, in MG) cross columns
-B and C on M6. The west and east pins use M4 and M6 in the north strip, each east pin at the offset
+The stacks stand from y = 5.904 to 100.608 um, each macro 33.25 by 46.8 um, the two of a column
+1.104 um apart for an M6 supply pair between them. The nets of columns A and D cross columns B and
+C on M6, the only horizontal layer over an SRAM (M1 to M4 are the macro's own), over 33.25 um of
+SRAM each. The west and east pins use M4 and M6 in the north strip, each east pin at the offset
 and layer of its west pin. The south pins use M5 and M7, with threads 0 to 7 of the export and
-writeback data under region W and threads 8 to 15 under region E. The north pins sit at the
-centre, with ``clk`` in the middle. Signals route on M1 to M7, and M8 and M9 are left to the chip's
-power grid. The clock tree starts at the north centre, and the SRAM clock pins are joined to the
-register tree after it is built.
+writeback data under the west half of region L (x from 81.676 to 121.068 um) and threads 8 to 15
+under its east half (to 160.460 um). The north pins sit at the centre, with ``clk`` in the
+middle. Signals route on M2 to M7, and M8 and M9 are left to the chip's power grid. The clock tree
+starts at the north centre, and the SRAM clock pins are joined to the register tree after it is
+built.
 
 8.1 Region widths
 -----------------
 
-Regions W and E are equally wide (53.5 um). Their standard-cell areas are close (2,829 and
-2,731 um2 in run 24), and the global route gives region E the larger demand (63.3 um of wire per
-um2 against 55.0, and 79% of M3 against 72%), because the operands of threads 8 to 15 leave it for
-the crossbar in region W. Neither region overflows at global route, so no column is moved. The
-crossing is the tighter resource: columns B and C offer 1,480 M6 tracks (1,370 after the reserve
-and the grid), which carry 59,893 um of wire, 901 full crossings or 66% of the supply, and the
-global route fills no row over the columns beyond 90% of its free M6 tracks except rows at or
-beside the grid's own M6 pairs.
+The plan above replaced one with columns B and C back to back at the core's centre, regions W and
+E between A and B and between C and D, equally wide (53.5 um). That plan put the crossbar, the
+lanes, the issue logic and the collector and merge of threads 0 to 7 in region W and only the
+collector and merge of threads 8 to 15 in region E, so that every signal between them, about 1,800
+nets, crossed 70 um of SRAM on M6 or ran through the north strip over the columns. Its global
+route left 60 overflowing cells after 30 congestion iterations, and its detailed route left most
+of its violations in the north strip over column C (records of the floorplan candidates, sections
+19 to 22).
+
+In the present plan the datapath of both thread halves shares region L, whose width is what the
+outline leaves after the four columns and the two channels: 242.136 um of die, 4 by 33.25 um of
+SRAM and 2 by 12.096 um of channel give 82.784 um between the macros, 78.784 um of rows inside
+their halos. Only the nets of columns A and D cross a column, each over 33.25 um of SRAM. A channel
+is 12.096 um from macro to macro: the 7.0 um that the pin escape of a band takes from its pin edge
+(section 8.2), the 2.0 um halo of the next column, and 3.1 um more; narrower channels were not
+tried. The channels hold no rows (``CRF_CHANNEL_ROWS = 0``): with rows, the placer filled them
+with bank and merge logic, and the detailed route of that candidate left 2,966 violations after
+seven iterations, against 560 without them (records of the floorplan candidates, sections 23 and
+24). The global route of this plan has no overflow, and its wire is 18% shorter than the centre
+plan's (run 39 against run 36). The routing budget by region is in section 8.4.
 
 8.2 Pin escape
 --------------

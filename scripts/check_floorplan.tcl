@@ -249,8 +249,30 @@ foreach row [$block getRows] {
   }
 }
 check keepout/rows [expr {$rows_in == 0}] "$rows_in rows reach into an SRAM or its halo"
+# Global placement leaves cells unlegalized, and the rows decide where the
+# detailed placer puts them, so cells are held to the halos only once the
+# placement is legal.
+set legal [expr {![catch {tee -quiet -variable placement_report check_placement}]}]
+set cells_in 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  foreach keepout $keepouts {
+    if {[overlaps [box_list [$inst getBBox]] $keepout]} {
+      incr cells_in
+      break
+    }
+  }
+}
+if {$legal} {
+  check keepout/cells [expr {$cells_in == 0}] "$cells_in standard cells inside an SRAM halo"
+} else {
+  puts "INFO  keepout/cells: not judged before legalization ($cells_in cells over a halo)"
+}
 # In the paired plan with CRF_CHANNEL_ROWS = 0 (taps.tcl) no row and no cell
-# stands in the channels beside columns A and D; with rows kept, they hold rows.
+# stands in the channels beside columns A and D once the placement is legal;
+# with rows kept, they hold rows.
 if {$column_plan eq "paired"} {
   set channel_rows [expr {[info exists ::env(CRF_CHANNEL_ROWS)] ? $::env(CRF_CHANNEL_ROWS) : ""}]
   check settings/channel_rows [expr {$channel_rows in {0 1}}] \
@@ -278,33 +300,19 @@ if {$column_plan eq "paired"} {
     }
   }
   if {$channel_rows eq "0"} {
-    check keepout/channel_rows [expr {$rows_in_channels == 0 && $cells_in_channels == 0}] \
-      "$rows_in_channels rows and $cells_in_channels cells in the channels AB and CD, planned none"
+    check keepout/channel_rows [expr {$rows_in_channels == 0}] \
+      "$rows_in_channels rows in the channels AB and CD, planned none"
+    if {$legal} {
+      check keepout/channel_cells [expr {$cells_in_channels == 0}] \
+        "$cells_in_channels standard cells in the channels AB and CD, planned none"
+    } else {
+      puts "INFO  keepout/channel_cells: not judged before legalization\
+            ($cells_in_channels cells over the channels)"
+    }
   } else {
     check keepout/channel_rows [expr {$rows_in_channels > 0}] \
       "$rows_in_channels rows in the channels AB and CD, planned kept"
   }
-}
-# Global placement leaves cells unlegalized, and the rows decide where the
-# detailed placer puts them, so cells are held to the halos only once the
-# placement is legal.
-set legal [expr {![catch {tee -quiet -variable placement_report check_placement}]}]
-set cells_in 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  foreach keepout $keepouts {
-    if {[overlaps [box_list [$inst getBBox]] $keepout]} {
-      incr cells_in
-      break
-    }
-  }
-}
-if {$legal} {
-  check keepout/cells [expr {$cells_in == 0}] "$cells_in standard cells inside an SRAM halo"
-} else {
-  puts "INFO  keepout/cells: not judged before legalization ($cells_in cells over a halo)"
 }
 # Pin-escape blockages: one beside each SRAM's pin edge, from 2.7 to 7.0 um
 # beyond it, over the lowest 32.2 um of the macro, which hold its read-data
@@ -391,10 +399,21 @@ foreach inst [$block getInsts] {
   }
   set placed_area [expr {$placed_area + $cell}]
 }
-set start [expr {100.0 * ($synth_area + $tap_area) / $free}]
+# The outline was sized at RTL freeze for 48% over the core less the SRAMs
+# and the halo area of the plan of that time (floorplan.tcl), with B and C
+# back to back. The paired plan keeps the outline, but the halos of B and C
+# no longer overlap, so its own free area is about 390 um2 smaller. The
+# outline is held to its rule, and the present plan's figure is reported.
+source [file join [file dirname [info script]] .. flow plan.tcl]
+lassign [crf::sram_size] sram_width sram_height
+set sram_area [expr {[dict size $srams] * $sram_width * $sram_height}]
+set outline_free [expr {[area $core] - $sram_area - [crf::keepout_area $sram_width $sram_height]}]
+set start [expr {100.0 * ($synth_area + $tap_area) / $outline_free}]
 check utilization/start [expr {abs($start - 48.0) <= 1.0}] \
-  [format "%.2f %% (synthesized %.1f um2 and taps %.1f um2 over %.1f um2), planned 48 %%" \
-     $start $synth_area $tap_area $free]
+  [format "%.2f %% by the outline's rule (synthesized %.1f um2 and taps %.1f um2 over %.1f um2),\
+           planned 48 %%" $start $synth_area $tap_area $outline_free]
+puts [format "INFO  utilization/plan: %.2f %% over the free core of the %s plan (%.1f um2)" \
+        [expr {100.0 * ($synth_area + $tap_area) / $free}] $column_plan $free]
 puts [format "INFO  utilization/now: %.2f %% (%.1f um2 of cells in this database, fill excluded)" \
         [expr {100.0 * $placed_area / $free}] $placed_area]
 if {$logic_cells == 0} {

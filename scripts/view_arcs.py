@@ -7,6 +7,7 @@
 # view_arcs.py rewrite MODEL SWEEP LATE EARLY
 
 import argparse
+import os
 import re
 import sys
 
@@ -280,8 +281,18 @@ def command_rewrite(arguments):
     views['early'][number - 1] = renamed
 
     for view, output in views.items():
-        with open(getattr(arguments, view), 'w') as handle:
-            handle.write('\n'.join(output) + '\n')
+        path = getattr(arguments, view)
+        header = [
+            '/*',
+            f' * {os.path.basename(path)}: {view} Liberty view of the crf macro. Generated file,',
+            ' * written by scripts/views.tcl (write_timing_model on the final database with',
+            ' * its extracted SPEF, one corner in the session) and scripts/view_arcs.py',
+            ' * (clocked output arcs timed again at every load), from `make views`.',
+            ' * Do not edit: rebuild it.',
+            ' */',
+        ]
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(header + output) + '\n')
     print(f'{len(arcs)} clocked output arcs rewritten from {len(sweep)} sweep points')
 
 

@@ -130,6 +130,17 @@ if {$view ne "abstract"} {
 # ----------------------------------------------------------------------------
 write_abstract_lef -bloat_occupied_layers $out/crf.lef
 
+# The abstract names its generator in a header of comments.
+set handle [open $out/crf.lef r]
+set lef [read $handle]
+close $handle
+set handle [open $out/crf.lef w]
+puts $handle "# crf.lef: LEF abstract of the crf macro. Generated file, written by"
+puts $handle "# scripts/views.tcl (write_abstract_lef -bloat_occupied_layers on the final"
+puts $handle "# database) from `make views`. Do not edit: rebuild it."
+puts -nonewline $handle $lef
+close $handle
+
 # Fillers, taps and decaps have no Liberty cell and no signal pin.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
