@@ -372,57 +372,69 @@ cells, but only 15% on M5 and 5% on M6 and M7. Those layers carry long straight 
 columns, and M6 is the only horizontal layer across columns B and C, so the platform's reserve of
 a quarter there left the crossing overflowed (runs record of the trial global route).
 
-The budget below is the report of ``make grt-reports`` on the global route of run 24 (the present
-floorplan). Tracks are those that cross the region on the layer, supply is their length after the
-grid and the reserve, and demand is the global route's wire on the layer in the region. The SRAM
-columns have no M2 to M4 tracks.
+The budget below is the report of ``make grt-reports`` on the global route of run 40 (the present
+floorplan, before the repair at global route). Tracks are those that cross the region on the layer,
+"grid %" is the share of their length that the grid, the SRAMs' obstructions and the pins take,
+supply is the length left after the grid and the reserve, and demand is the global route's wire on
+the layer in the region. Over the SRAM columns M2 to M4 are the macros' own, and the little
+demand there is the pin access at their edges, so only M5 to M7 are listed for them.
 
-.. table:: Routing budget, run 24
+.. table:: Routing budget, run 40
 
    ============== ===== ======= ========= ============ =========== =======
    Region         Layer Tracks  Grid %    Supply um    Demand um   Usage
    ============== ===== ======= ========= ============ =========== =======
-   Column A       M5        692       9.2       50,603       9,034   17.9%
-   Column A       M6      1,480       2.6       45,541       5,322   11.7%
-   Column A       M7        520      11.6       41,338       5,314   12.9%
-   Region W       M2      2,455      26.9       72,039      36,420   50.6%
-   Region W       M3      1,486       1.9      103,557      74,667   72.1%
-   Region W       M4      1,973       1.8       77,695      48,920   63.0%
-   Region W       M5      1,115       8.3       82,264      53,915   65.5%
-   Region W       M6      1,480      17.1       62,350      36,623   58.7%
-   Region W       M7        835      12.7       65,572      28,119   42.9%
-   Columns B, C   M5      1,385       8.2      102,338      33,369   32.6%
-   Columns B, C   M6      1,480       2.6       91,068      59,893   65.8%
-   Columns B, C   M7      1,039      11.7       82,586      23,781   28.8%
-   Region E       M2      2,455      26.9       72,039      43,705   60.7%
-   Region E       M3      1,486       1.9      103,557      82,002   79.2%
-   Region E       M4      1,973       1.8       77,695      56,642   72.9%
-   Region E       M5      1,115       8.8       81,827      63,579   77.7%
-   Region E       M6      1,480      17.6       61,943      41,845   67.6%
-   Region E       M7        836      12.7       65,662      32,701   49.8%
-   Column D       M5        692       7.9       51,332      14,652   28.5%
-   Column D       M6      1,480       2.5       45,600      10,920   23.9%
-   Column D       M7        520      11.6       41,338      10,522   25.5%
-   North strip    M2        499      27.0       65,542      42,331   64.6%
-   North strip    M3      6,666       1.9       94,542      41,391   43.8%
-   North strip    M4        402       2.0       70,938      47,097   66.4%
-   North strip    M5      4,999       9.0       74,553      16,534   22.2%
-   North strip    M6        301      21.1       54,119      32,890   60.8%
-   North strip    M7      3,750      12.6       60,020       4,354    7.3%
-   South strip    M2        126      22.8       17,516       8,718   49.8%
-   South strip    M3      6,666       1.7       23,717       8,676   36.6%
-   South strip    M4        100       2.0       17,636      11,802   66.9%
-   South strip    M5      4,999       8.5       18,761       4,211   22.4%
-   South strip    M6         75      17.0       14,198       7,940   55.9%
-   South strip    M7      3,750      12.4       15,053       1,131    7.5%
+   Column A       M5        692       9.2       50,603         616    1.2%
+   Column A       M6      1,480       2.6       45,541          28    0.1%
+   Column A       M7        520      11.6       41,338          95    0.2%
+   Channel AB     M2      2,455       0.3       22,206       1,852    8.3%
+   Channel AB     M3        336       0.6       23,725       9,147   38.6%
+   Channel AB     M4      1,973       0.4       17,829       4,569   25.6%
+   Channel AB     M5        252       6.8       18,902       5,373   28.4%
+   Channel AB     M6      1,480      15.4       14,387       5,436   37.8%
+   Channel AB     M7        189      12.8       14,822         814    5.5%
+   Column B       M5        693       7.8       51,412      11,491   22.3%
+   Column B       M6      1,480       2.6       45,529      29,877   65.6%
+   Column B       M7        519      13.2       40,522       6,704   16.5%
+   Region L       M2      2,455      27.6      110,356      69,739   63.2%
+   Region L       M3      2,300       2.0      160,140     128,779   80.4%
+   Region L       M4      1,973       1.9      120,123      71,744   59.7%
+   Region L       M5      1,725       8.7      126,798      95,548   75.4%
+   Region L       M6      1,480      17.2       96,382      41,096   42.6%
+   Region L       M7      1,294      12.2      102,193      56,969   55.7%
+   Column C       M5        693       8.0       51,326       9,910   19.3%
+   Column C       M6      1,480       2.6       45,533      28,045   61.6%
+   Column C       M7        519      11.7       41,248       6,553   15.9%
+   Channel CD     M2      2,455       0.3       22,206       1,789    8.1%
+   Channel CD     M3        336       0.3       23,795       9,375   39.4%
+   Channel CD     M4      1,973       0.4       17,829       5,531   31.0%
+   Channel CD     M5        252       9.8       18,296       5,030   27.5%
+   Channel CD     M6      1,480      16.9       14,127       4,553   32.2%
+   Channel CD     M7        189      11.2       15,094       1,987   13.2%
+   Column D       M5        692       7.9       51,332         616    1.2%
+   Column D       M6      1,480       2.5       45,600           1    0.0%
+   Column D       M7        520      11.6       41,338           0    0.0%
+   North strip    M2        499      26.7       65,787      45,168   68.7%
+   North strip    M3      6,666       1.9       94,556      40,171   42.5%
+   North strip    M4        402       1.9       70,949      50,547   71.2%
+   North strip    M5      4,999       8.9       74,561      10,337   13.9%
+   North strip    M6        301      21.1       54,119      38,848   71.8%
+   North strip    M7      3,750      12.6       60,020       3,613    6.0%
+   South strip    M2        126      21.8       17,730       8,450   47.7%
+   South strip    M3      6,666       1.6       23,730       8,081   34.1%
+   South strip    M4        100       2.0       17,645       9,691   54.9%
+   South strip    M5      4,999       8.4       18,768       3,477   18.5%
+   South strip    M6         75      17.0       14,198       6,751   47.5%
+   South strip    M7      3,750      12.4       15,053       1,240    8.2%
    ============== ===== ======= ========= ============ =========== =======
 
-The average usage stays under 80% on every layer of every region. The overflow that the global
-route leaves is local: over the grid's own M6 rows and where the crossing nets change layer at the
-edges of columns B and C (section 8.1 and runs record of the floorplan candidates).
+The global route has no overflow. The busiest layer is M3 in region L (80%), and M6 over columns
+B and C carries the nets of columns A and D at 62% to 66% of its supply. The channels use at most
+39% of any layer, since they hold only the pin escape of columns A and D. The north strip's M4
+and M6, which the west and east pins use, stand at 71% and 72%.
 
-The global router clears such overflow by detours, and without regard to timing it detoured the
-slowest nets too (run 27: 2,188 nets over twice their half-perimeter, setup -887 ps before
+Where it meets overflow, the global router clears it by detours, and without regard to timing it
+detoured the slowest nets too (run 27: 2,188 nets over twice their half-perimeter, setup -887 ps before
 repair). It therefore routes the most critical tenth of the nets first and assigns layers by wire
 resistance, so that long nets climb to M5 to M7 (run 29: setup -96.8 ps before repair, 1,137,069
 um of wire against 1,209,298 um).
