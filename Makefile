@@ -123,7 +123,7 @@ VIEWS      = $(CURDIR)/build/views/$(FLOW_VARIANT)
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 VIEW_ARGS  = CRF_VIEWS=$(VIEWS) CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF)
 
-.PHONY: views view-check row-check bad-inputs publish-views
+.PHONY: views view-check row-check bad-inputs publish-views link-arrivals
 
 # The LEF abstract and the late and early Liberty views at SS, TT and FF are
 # committed under views/, and signoff's [[rebuilt]] entries confirm that a
@@ -147,6 +147,14 @@ view-check:
 	status=0; for view in SS TT FF; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/view_check.tcl RUN_LOG_NAME_STEM=view_check_$$view \
 	    CRF_VIEW=$$view $(VIEW_ARGS) || status=1; \
+	done; exit $$status
+
+# Clock arrival at the west-east link registers, for the integration notes,
+# one corner a session.
+link-arrivals:
+	status=0; for corner in SS FF; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/link_arrivals.tcl RUN_LOG_NAME_STEM=link_arrivals_$$corner \
+	    CRF_CORNER=$$corner CRF_DB=$(FINAL_DB) CRF_SPEF=$(FINAL_SPEF) || status=1; \
 	done; exit $$status
 
 row-check:

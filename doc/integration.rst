@@ -46,12 +46,10 @@ instance of a row come from the shader core's return path and ring master, and t
 of the last instance return to them. A ring slot that carries no word must enter with
 ``ring_in_valid`` low.
 
-All pin offsets below are pin centres in um from the macro's south-west corner, read from run 19's
-LEF abstract. They are set by the frozen outline and by the pin placement hook
-(``flow/pins.tcl``), which is unchanged since ``66f4370``. The floorplan geometry that the hook
-reads has not changed either, because the committed flow only added power-grid and keep-out
-settings to it. The new floorplan therefore leaves the pins where run 19 put them, and the
-signed-off run's abstract will confirm them.
+All pin offsets below are pin centres in um from the macro's south-west corner, read from the
+LEF abstract by ``scripts/pin_tables.py``. The west, east and north pins are where run 19 put
+them. The south pins moved with the paired column plan, which puts both thread halves of the
+export and writeback data under the one logic region between columns B and C.
 
 1.1 West and east pins
 ----------------------
@@ -61,81 +59,80 @@ down they follow a 0.048 um step, alternately on M4 and M6, each pin on the trac
 nearest to its step, so each layer carries a pin every 0.096 um. The groups are listed below in
 that order, each with its first and last bit.
 
-.. table:: West pins (x = 0), run 19's abstract
+.. table:: West pins (x = 0)
 
-   ======================= ===== ============================ ============================
-   Group                   Bits  First bit, layer, y          Last bit, layer, y
-   ======================= ===== ============================ ============================
-   ``ring_in_valid``       1     M4, 118.860
-   ``ring_in_write``       1     M6, 118.864
-   ``ring_in_hop``         8     [0] M4, 118.764              [7] M6, 118.480
-   ``ring_in_addr``        4     [0] M4, 118.380              [3] M6, 118.288
-   ``ring_in_data``        32    [0] M4, 118.188              [31] M6, 116.752
-   ``pass_in_valid``       1     M4, 116.652
-   ``pass_in_tag``         15    [0] M6, 116.624              [14] M6, 115.984
-   ``pass_in_data``        256   [0] M4, 115.884              [255] M6, 103.696
-   ======================= ===== ============================ ============================
+   ================= ==== =================== ==================
+   Group             Bits First bit, layer, y Last bit, layer, y
+   ================= ==== =================== ==================
+   ``ring_in_valid`` 1    M4, 118.860
+   ``ring_in_write`` 1    M6, 118.864
+   ``ring_in_hop``   8    [0] M4, 118.764     [7] M6, 118.480
+   ``ring_in_addr``  4    [0] M4, 118.380     [3] M6, 118.288
+   ``ring_in_data``  32   [0] M4, 118.188     [31] M6, 116.752
+   ``pass_in_valid`` 1    M4, 116.652
+   ``pass_in_tag``   15   [0] M6, 116.624     [14] M6, 115.984
+   ``pass_in_data``  256  [0] M4, 115.884     [255] M6, 103.696
+   ================= ==== =================== ==================
 
 Each east pin (``ring_out_*`` and ``pass_out_*``) sits at x = 242.136 at the offset and on the
-layer of its west pin, so that the pins of two neighbours meet. All 318 pairs agree in run 19's
-abstract.
+layer of its west pin, so that the pins of two neighbours meet. ``scripts/pin_tables.py`` checks
+all 318 pairs and fails on a pair that differs.
 
 1.2 North and south pins
 ------------------------
 
 The north pins are on M5 at the north edge, centred on ``clk``, with the instruction port and
 ``rst_n`` west of it at a 0.192 um pitch and the ring clock, ring reset and scan east of it at a
-0.384 um pitch. The south pins are on M5 for the export port and on M7 for the writeback port.
-Their ranges are listed below.
+0.384 um pitch (``scan_in[8:0]``, then ``scan_out[8:0]``). The south pins are on M5 for the
+export port and on M7 for the writeback port. Their ranges are listed below.
 
-.. table:: North and south pins, run 19's abstract
+.. table:: North and south pins
 
-   ====== =============================================== ===== ========================
-   Edge   Group                                           Layer x, um
-   ====== =============================================== ===== ========================
-   North  ``inst_mask`` ([15] west, [0] east)             M5    113.004 to 115.884
-   North  ``inst_src2``, ``inst_src1``, ``inst_dst``,     M5    116.076 to 120.300
-          ``inst_warp``, ``inst_opcode``
-   North  ``inst_ready``, ``inst_valid``, ``rst_n``       M5    120.492 to 120.876
-   North  ``clk``                                         M5    121.068
-   North  ``ring_clk``, ``ring_rst_n``, ``scan_en``,      M5    121.452 to 122.604
-          ``scan_mode``
-   North  ``scan_in[8:0]``, then ``scan_out[8:0]``        M5    122.988 to 129.516
-   South  ``exp_mask`` and ``exp_data``, threads 0 to 7   M5    37.308 to 75.180
-   South  ``exp_valid``, ``exp_ready``, ``exp_warp``,     M5    119.916 to 122.028
-          ``exp_reg``, ``exp_kind``
-   South  ``exp_mask`` and ``exp_data``, threads 8 to 15  M5    157.308 to 195.180
-   South  ``wb_mask`` and ``wb_data``, threads 0 to 7     M7    37.328 to 75.216
-   South  ``wb_valid``, ``wb_ready``, ``wb_warp``,        M7    120.080 to 121.808
-          ``wb_reg``
-   South  ``wb_mask`` and ``wb_data``, threads 8 to 15    M7    157.328 to 195.216
-   ====== =============================================== ===== ========================
+   ===== ============================================== ===== ==================
+   Edge  Group                                          Layer x, um
+   ===== ============================================== ===== ==================
+   North ``inst_mask`` ([15] west, [0] east)            M5    113.004 to 115.884
+   North ``inst_src2``, ``inst_src1``, ``inst_dst``,    M5    116.076 to 120.300
+         ``inst_warp``, ``inst_opcode``
+   North ``inst_ready``, ``inst_valid``, ``rst_n``      M5    120.492 to 120.876
+   North ``clk``                                        M5    121.068
+   North ``ring_clk``, ``ring_rst_n``, ``scan_en``,     M5    121.452 to 122.604
+         ``scan_mode``
+   North ``scan_in``, ``scan_out``                      M5    122.988 to 129.516
+   South ``exp_mask`` and ``exp_data``, threads 0 to 7  M5    82.668 to 107.916
+   South ``exp_valid``, ``exp_ready``, ``exp_warp``,    M5    119.916 to 122.028
+         ``exp_reg``, ``exp_kind``
+   South ``exp_mask`` and ``exp_data``, threads 8 to 15 M5    122.076 to 147.324
+   South ``wb_mask`` and ``wb_data``, threads 0 to 7    M7    82.704 to 107.920
+   South ``wb_valid``, ``wb_ready``, ``wb_warp``,       M7    120.080 to 121.808
+         ``wb_reg``
+   South ``wb_mask`` and ``wb_data``, threads 8 to 15   M7    122.064 to 147.344
+   ===== ============================================== ===== ==================
 
-Each thread of the export port takes 33 slots 0.144 um apart, its mask bit first and then its 32
-data bits in ascending order. Thread ``t`` therefore starts at 37.308 + 4.752 ``t`` um for threads
-0 to 7 and at 157.308 + 4.752 (``t`` - 8) um for threads 8 to 15. Each writeback pin lies on M7
-within 0.052 um of the export pin of the same bit.
+Each thread of the export port takes 33 slots 0.096 um apart, its mask bit first and then its 32
+data bits in ascending order. Thread ``t`` therefore starts at 82.668 + 3.168 ``t`` um for threads
+0 to 7 and at 122.076 + 3.168 (``t`` - 8) um for threads 8 to 15. Each writeback pin lies on M7
+within 0.036 um of the export pin of the same bit.
 
 1.3 Supply pins and the chip's grid
 -----------------------------------
 
-The macro routes signals on M1 to M7 and its abstract obstructs M1 to M7 over the whole outline,
+The macro routes signals on M2 to M7 and its abstract obstructs M1 to M7 over the whole outline,
 so M8 and M9 are left to the chip. The supply pins are the M7 straps of the macro's grid, which
 run north to south. They are listed below.
 
-.. table:: M7 supply pins, run 19's abstract
+.. table:: M7 supply pins
 
-   ===== ======= ========== ========== ================== ==================
-   Net   Straps  Width um   Pitch um   First strap, x um  Last strap, x um
-   ===== ======= ========== ========== ================== ==================
-   VSS   22      0.544      10.88      2.808 to 3.352     231.288 to 231.832
-   VDD   22      0.544      10.88      3.480 to 4.024     231.960 to 232.504
-   ===== ======= ========== ========== ================== ==================
+   === ====== ======== ======== ================= ==================
+   Net Straps Width um Pitch um First strap, x um Last strap, x um
+   === ====== ======== ======== ================= ==================
+   VSS 22     0.544    10.880   2.808 to 3.352    231.288 to 231.832
+   VDD 22     0.544    10.880   3.480 to 4.024    231.960 to 232.504
+   === ====== ======== ======== ================= ==================
 
-Every strap runs the full height of the macro, except six of each net over the writeback pin
-fields (VDD at x 47.000, 57.880, 68.760, 166.680, 177.560 and 188.440 um, each VSS strap
-0.672 um west of its VDD strap), which start 0.264 um above the south edge. The committed grid
-changes only its M5 and M6 straps, so these pins are unchanged.
+Every strap runs the full height of the macro, except five of each net over the writeback pin
+field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
+its VDD strap), which start 0.264 um above the south edge.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%

@@ -100,6 +100,8 @@ placed database.
 | `make view-check` | each Liberty view's port timing against the macro's extracted timing, within 10 ps |
 | `make row-check` | two instances abutted, timed with the views at SS and FF across every west-east link |
 | `make grt-reports` | on the global route: routing budget by region and layer, overflow map, timing and the clock tree with global-route parasitics; fails while the tree misses its limits |
+| `make link-arrivals` | clock arrival at the west-east link registers at SS and FF (a session each), for the integration notes |
+| `make publish-views` | copies the LEF abstract and the six Liberty views from `build/views/base` to `views/` |
 | `make bad-inputs` | xcheck, scan-sim and row-check each on a bad input made from the good one; passes only if all three fail |
 
 ## Tools
