@@ -18,14 +18,16 @@ export CRF_GRT_REPAIR       = 1
 
 # Margins of that repair, past the SDC's uncertainties. In run 39 (paired
 # plan) setup fell from +11.9 ps after this repair to -55.3 ps in sign-off's
-# slack check on extracted parasitics, hold from +10.2 to -10.6 ps (26
-# endpoints), and 269 pins at SS broke the 320 ps slew limit that none broke
-# at global route. The repair aims past the setup and slew losses (70 ps,
-# 20%). Hold is repaired to 20 ps: a margin of 30 found 9,444 endpoints
-# short of it, mostly scan inputs, and had added 1,566 buffers on the way to
-# 14.4 ps when run 40 was stopped, against the 26 endpoints that run 39 missed.
+# slack check on extracted parasitics, and 269 pins at SS broke the 320 ps
+# slew limit that none broke at global route, so the repair aims past those
+# losses (70 ps, 20%). Hold stays at the flow's 10 ps. Run 39 missed hold
+# routed on 26 endpoints by up to 10.6 ps, but the clock tree's repair
+# leaves thousands of scan inputs just above 10 ps: with 20 ps run 40 added
+# 6,306 hold buffers, and its first detailed-route iteration left 126,674
+# violations against run 39's 58,063 (F8), so it was stopped. Hold misses
+# after routing are for the ECO.
 export CRF_GRT_SETUP_MARGIN ?= 70
-export CRF_GRT_HOLD_MARGIN  ?= 20
+export CRF_GRT_HOLD_MARGIN  ?= 10
 export CRF_GRT_SLEW_MARGIN  ?= 20
 
 # The SRAM clock taps are trimmed in this repair (tap_trim.tcl), ahead of the
