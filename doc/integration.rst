@@ -132,7 +132,8 @@ run north to south. They are listed below.
 
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
-its VDD strap), which start 0.264 um above the south edge.
+its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
+leave on M7. Run 40's abstract, made before the grid kept them off, has them start at 0.264 um.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%

@@ -352,7 +352,8 @@ supply pins. Its pitches are listed below.
    M5    pairs of 0.12 um, 0.072 um apart       5.4       whole core, across each SRAM's M4 pins
    M6    pairs of 0.288 um, 0.096 um apart      4.396     outside the SRAMs, and one pair across
                                                           each SRAM 16 um above its lower edge
-   M7    pairs of 0.544 um, 0.128 um apart      10.88     whole die
+   M7    pairs of 0.544 um, 0.128 um apart      10.88     whole die, from 2.16 um above the south
+                                                          edge over the writeback pins
    ===== ====================================== ========= =========================================
 
 The M5 pitch sets the number of V2 to V4 stacks from the rails, which block M3 and M4 beside them.
@@ -363,6 +364,13 @@ its edges, so one M6 pair crosses each SRAM between its two pin bands and halves
 run. The flow's own drop estimate on run 19's placement gives 1.60% on VDD and 1.36% on VSS for
 this grid, against 1.56% and 1.60% for the earlier one (sign-off reported 1.58% and 1.62% for
 that). The worst point moved from an SRAM to the cells in the north strip above the columns.
+
+The writeback pins stand on M7 at the south edge, some under the M7 straps' own tracks. Where
+pdngen cut the straps only just beside them, the pins' wires could not leave on M7, and 91 of the
+258 markers after the tenth detailed-route iteration of run 40 lay at the five strap pairs over
+that field. A temporary obstruction over each group of those pins therefore ends the straps
+there 2.16 um above the edge, and the layout check holds them to it (``routing/south_pin_clear``).
+IR drop was judged by sign-off on the grid before this change (1.38%, run 36).
 
 8.4 Routing budget
 ------------------

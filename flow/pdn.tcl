@@ -57,6 +57,47 @@ dict for {key inst} $srams {
 }
 
 # ----------------------------------------------------------------------------
+# M7 straps kept off the writeback pin field
+# ----------------------------------------------------------------------------
+# The writeback pins stand on M7 at the south edge, some under the straps'
+# own tracks. Straps cut just beside them left the pins' wires no way out on
+# M7, and run 40's router kept 91 markers at the five strap pairs over the
+# field. A temporary M7 obstruction over each group of those pins ends the
+# straps crf::m7_pin_clear above the edge; pdn_release.tcl removes it.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set die_low [[$block getDieArea] yMin]
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] == $die_low} {
+        lappend pin_xs [$box xMin] [$box xMax]
+      }
+    }
+  }
+}
+if {![llength $pin_xs]} {
+  error "pdn.tcl: no M7 pin at the south edge"
+}
+set pin_xs [lsort -integer $pin_xs]
+set gap [crf::dbu $block 5.0]
+set reach [crf::dbu $block 1.0]
+set top [expr {$die_low + [crf::dbu $block $crf::m7_pin_clear]}]
+set group_low [lindex $pin_xs 0]
+set previous $group_low
+foreach x [concat [lrange $pin_xs 1 end] [expr {[lindex $pin_xs end] + 2 * $gap}]] {
+  if {$x - $previous > $gap} {
+    odb::dbObstruction_create $block $m7 [expr {$group_low - $reach}] $die_low \
+      [expr {$previous + $reach}] $top
+    puts [format "  M7 straps kept off the south pins from x %.3f to %.3f up to y %.3f" \
+            [crf::um $block [expr {$group_low - $reach}]] [crf::um $block [expr {$previous + $reach}]] \
+            $crf::m7_pin_clear]
+    set group_low $x
+  }
+  set previous $x
+}
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 # The standard cells draw their current from the M2 rails, which pdngen joins

@@ -29,6 +29,7 @@ namespace eval crf {
   variable m5_pitch      5.4
   variable m6_pair_width 0.672
   variable m6_window     15.9
+  variable m7_pin_clear  2.16
 
   # Pin-escape keep-outs beside each SRAM's data pin bands: placement
   # blockages from keepout_from to keepout_to um beyond the pin edge, over

@@ -790,6 +790,44 @@ foreach net [$block getNets] {
   }
 }
 check routing/supply_wires [expr {$high_supply == 0}] "$high_supply supply shapes on M8 or M9"
+# The M7 straps end 2.16 um above the south edge over the writeback pins
+# (pdn.tcl), so that the pins' wires can leave on M7.
+set clear [expr {round(2.16 * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] == [$die yMin]} {
+        lappend south_pins [list [expr {[$box xMin] - $reach}] [$die yMin] [expr {[$box xMax] + $reach}] \
+                              [expr {[$die yMin] + $clear}]]
+      }
+    }
+  }
+}
+set strap_hits 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set shape [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      foreach pin $south_pins {
+        if {[overlaps $shape $pin]} {
+          incr strap_hits
+          break
+        }
+      }
+    }
+  }
+}
+check routing/south_pin_clear [expr {[llength $south_pins] > 0 && $strap_hits == 0}] \
+  "$strap_hits M7 strap shapes within 1 um of a south M7 pin and 2.16 um of the edge,\
+   [llength $south_pins] such pins"
 set high_guides 0
 set guided 0
 foreach net [$block getNets] {
