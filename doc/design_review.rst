@@ -272,3 +272,23 @@ further; where they change a row above, the later figure stands:
   2,966 after seven and run 39 (no channel rows) 560, still falling 41% an iteration. The ECO stopped with GRT-0703 on run 36 and is off. Still open.
 - F7: run 36's worst routed path is collector to lane result across the columns (-209.7 ps); in
   the paired plan the collector and the lanes share one region. No RTL change.
+
+Run 40 (section 26 of the same record) is the committed flow from a clean checkout, with the
+paired plan as its default:
+
+- F2: the keep-outs stand in the specification's floorplan section and the layout check holds
+  them; in the paired plan the channels beside columns A and D also hold no rows, which the layout
+  check holds too (``keepout/channel_rows``, seen to fail on a database with the rows).
+- F3: the specification's floorplan section now states the paired plan, its region widths and
+  the routing budget by region from run 40's global route (no overflow; M3 in region L 80%, M6
+  over columns B and C 62 to 66%).
+- F5: the SRAM tap trim now runs in the repair at global route and takes the skew there from
+  92.8 to 65.5 ps; collector to lane result (29.3 ps) still misses, and the tree has not been
+  read routed in run 40. Still open.
+- F6: run 40's router, at the flow's 64-iteration setting, fell to 136 violations after 14
+  iterations and was stopped as not converging; 91 of the markers after iteration 10 were at the
+  M7 straps over the writeback pins, which the grid now keeps off them (not yet routed). The ECO
+  is still off. Still open.
+- F8: confirmed on the paired plan. A hold margin of 20 ps at global route added 6,306 buffers,
+  and the router's first iteration left 126,674 violations against 59,182 with 33; the flow keeps
+  the 10 ps margin there.

@@ -16,13 +16,13 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The macro is not signed off. Two routed databases exist: run 19's, made by the flow of commit
-``66f4370`` (run record of ``make signoff`` end to end), and run 36's, from the present floorplan
-and grid with eight detailed-route iterations and no ECO (runs record of the floorplan
-candidates, section 22). Both fail sign-off; run 36 on routing, DRC, LVS, slack and electrical
-checks. The tables below are still run 19's, from its abstract, netlist and views; they were not
-read again from run 36. The pins are placed by the same script in both runs. Run 36's own figures
-where this document quotes a figure:
+The macro is not signed off, and no database of the present flow is routed: run 40, the committed
+flow from a clean checkout with the paired column plan, was stopped in detailed routing (runs
+record of the floorplan candidates, section 26). The pin tables of section 1 are read from the
+abstract of run 40's placement, whose pins the later stages do not move. The clock, row-check,
+scan and power figures of sections 2, 4 and 5 are still run 19's, from a centre-plan database that
+failed sign-off, and are replaced once a routed database of the present flow is signed. Run 36's
+own figures, where it differs from run 19 (centre plan, eight router iterations, no ECO):
 
 - static IR drop 8.7 mV (1.38%) in sign-off's IR check, against run 19's 10.2 mV (1.62%);
 - power on the workload at SS 52.5 mW, of which 34.7 mW from the SRAMs' views and the
@@ -33,9 +33,7 @@ where this document quotes a figure:
   from it (369 of 2,241 over the 30 ps budget);
 - view check: every arc of the late and early views within 10 ps at SS, TT and FF.
 
-The floorplan may still change (the paired column plan of runs 38 and 39 moves the SRAM columns,
-and with them the south export and writeback pins, which stand under the logic regions), and the figures of the signed-off run will replace each of these. Where a figure
-was not measured, the text says so.
+Where a figure was not measured, the text says so.
 
 1 Abutment
 ==========
@@ -378,7 +376,7 @@ below. Its synthesis, floorplan, placement and clock tree ran with 8 threads, an
    ``make row-check``, within that                         under 1 min
    ======================================================= ==================
 
-The committed flow has not run to GDS, so its time is not known. Its global route runs 30
-congestion iterations where run 19's ran 20. It also ends the detailed router after its first
-iteration and leaves the ECO off, as run 19 did, so its views come from a database with routing
-violations and serve planning only until the signed-off run.
+The committed flow has not run to GDS, so its time is not known. In run 40, at the pinned 8
+threads, synthesis to global route took 53 minutes (synthesis 8, placement 12, clock tree 9 and
+global route 16), the repair at global route about 6, and the detailed router's first 14
+iterations 1 h 58 min before the run was stopped.

@@ -133,6 +133,24 @@ included. A dash means that the stage did not reach that figure.
                              DRT
                              iterations,
                              no ECO)
+   40    d8b22d1   base      5_1 global  +4.0       0         +1.9      0         -       -
+                             route
+   40    d8b22d1   base      repair at   +61.7      0         +19.3     0         126,674 -
+                             global
+                             route, hold
+                             20 ps (DRT
+                             stopped
+                             after
+                             iteration
+                             0)
+   40    d8b22d1   base      repair at   +70.2      0         +10.2     0         136     -
+                             global
+                             route, hold
+                             10 ps (DRT
+                             stopped
+                             after
+                             iteration
+                             13)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -228,3 +246,12 @@ Records:
   36's synthesis, without (38) and with (39) the channel rows taken out; global route at 4 and 3
   threads, route stage at 10 and 11 threads with ``DETAILED_ROUTE_END_ITERATION=6``. The 5_2 row's
   timing is the repair's inside the stage.
+- Run 40: floorplan-candidates.rst, section 26. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
+  a clean clone at 8 threads from an empty build, the paired plan as the flow's default. Its
+  global route equals run 39's. The repair at global route ran with a hold margin of 30 ps
+  (stopped in the hold repair), 20 ps (6,306 hold buffers, router stopped after its first
+  iteration) and 10 ps, the flow's setting from ``2565aa9``; that route was stopped after
+  iteration 13 with 136 violations, so the run has no routed database and no sign-off run. Its
+  timing is with global-route parasitics after the repair, and its DRC column is the router's
+  count.
+

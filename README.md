@@ -11,33 +11,30 @@ row.
 
 ![crf routed (run 36): columns A to D, the regions between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run36_routed.png)
 
-The design is not signed off, and release 1.0 has not been made: no `v1.0` tag exists. The best
-routed database so far is run 36's. The RTL is frozen at `d8b22d1`, with the outline that the 48%
+The design is not signed off, and release 1.0 has not been made: no `v1.0` tag exists. No
+route has reached zero violations. The RTL is frozen at `d8b22d1`, with the outline that the 48%
 derivation gave: a die of 242.136 by 120.960 um (29,288.8 um2) and a core of 239.976 by
 118.800 um.
 
-Run 36 is the flow's floorplan (columns B and C back to back at the core's centre) from an empty
-build of `0fed15b` through the clock tree and global route, then the flow of `bf6cb7d` from the
-route stage on, with two settings given on the command line: eight detailed-route iterations
-(`DETAILED_ROUTE_END_ITERATION=7`) and no ECO (`CRF_ECO=0`; the ECO stopped with GRT-0703 and is
-now off in `flow/route.mk`). Its `signoff run` gives SIGNOFF FAIL: 22 checks pass, among them ir
-(1.38%), gatesim, equiv, power and the timing-constraint checks; routing (4,906 router
-violations), drc, lvs (261 shorts), slack (setup -209.7 ps, hold -7.7 ps) and electrical (973 slew
-misses at SS) stay open under `signoff/pending`, and clocks failed only on run 19's stale pending row, which is now
-removed, since every clock item passes. Of the own checks only clock-check fails (insertion 420.3 ps,
-skew 131.3 ps). The violations gather in the north strip over column C, where the traffic between
-regions W and E that does not cross on M6 runs (`runs/floorplan-candidates.rst`, section 22).
+The flow's floorplan is now the paired column plan (columns A and B at the west edge, C and D at
+the east edge, one logic region L between B and C, no rows in the channels beside A and D;
+`CRF_COLUMN_PLAN ?= paired`, `CRF_CHANNEL_ROWS ?= 0`). It replaced the centre plan of runs 19 to
+37, whose crossing between two logic regions left run 36 with 4,906 router violations in the
+north strip and setup -209.7 ps routed (`runs/floorplan-candidates.rst`, section 22). Run 40 took
+it from an empty build of the committed flow at the pinned 8 threads (`make signoff` in a clean
+clone, section 26): its global route has no overflow and equals run 39's, and after the repair on
+global-route parasitics setup reads +70.2 ps and hold +10.2 ps with the SRAM clock taps trimmed
+(clock skew 65.5 ps at global route). Its detailed route fell from 59,182 violations to 136 in 14
+iterations, and was stopped there because it had stopped converging, so run 40 has no routed
+database and no `signoff` verdict. Of the 258 markers after iteration 10, 91 stood at the M7
+supply straps over the writeback pins at the south edge and 167 in region L at x = 100 to 130 um,
+y = 80 to 100 um. The grid now ends those straps 2.16 um above the edge (`be2a8a9`, not yet
+routed); the cluster in region L is not yet traced.
 
-The cause is now removed at the floorplan, but not yet in the flow's default. With the paired
-column plan (`CRF_COLUMN_PLAN=paired CRF_CHANNEL_ROWS=0`: columns A and B at the west edge, C and
-D at the east edge, one logic region between B and C, no rows in the channels beside A and D) the
-global route has no overflow after 15 congestion iterations, the wire is 18% shorter than run
-36's, and setup reads +4.0 ps and hold +1.9 ps with global-route parasitics before any repair
-(run 39, section 23). Routed with the same seven-iteration setting, no ECO, it left 560 router
-violations (run 36: 4,906 after eight) and reads setup -55.3 ps and hold -10.6 ps in `signoff`'s
-slack check with extracted parasitics, 163 and 26 endpoints; its `signoff run` gives SIGNOFF FAIL with
-22 checks passing (section 24). The paired plan is the candidate for the
-flow's default once a route of it runs to zero violations.
+The best signed databases are still run 36's (centre plan, SIGNOFF FAIL, 22 checks pass) and run
+39's (paired plan from a work tree, seven router iterations, 560 violations left, setup -55.3 ps
+and hold -10.6 ps in `signoff`'s slack check, SIGNOFF FAIL with 22 checks passing, section 24).
+Neither was made by the committed flow as it stands, and neither machine's build exists any more.
 
 ![the paired column plan (run 39): SRAMs grey, pin-escape keep-outs blue, no global-route overflow](runs/crf_run39_congestion.png)
 
@@ -50,21 +47,21 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38). Paired plan routed: -55.3 ps (163 endpoints) in `signoff`'s slack check (run 39, no ECO, SIGNOFF FAIL) | run 36, runs 38 and 39 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -209.7 ps in `signoff`'s slack check on the routed design, extracted parasitics (273 of 28,537 endpoints, TNS -27.8 ns; run 36, no ECO). With global-route parasitics: -56.5 ps after the repair on them (run 36); the paired column plan +4.0 ps before any repair (run 39) and +10.4 ps after it (run 38); the flow's repair with its 70 ps setup margin +70.2 ps (run 40). Paired plan routed: -55.3 ps (163 endpoints) in `signoff`'s slack check (run 39, no ECO, SIGNOFF FAIL) | runs 36, 38, 39 and 40 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan and -10.6 ps (26 endpoints) routed (run 39) | runs 36 and 39 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | -7.7 ps (19 endpoints) in `signoff`'s slack check (run 36); +9.7 ps with global-route parasitics after the repair (run 36), +1.9 ps before any repair in the paired plan and -10.6 ps (26 endpoints) routed (run 39); +10.2 ps after the flow's repair at global route (run 40) | runs 36, 39 and 40 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 66,899 placed cells in the routed design, taps and fill excluded | runs 11 and 19 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
-| Starting utilization | 48% | 48.06% as derived, frozen with the outline | run 11 |
+| Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.95% by that rule with the placed taps, 49.29% over the paired plan's own free core (run 40) | runs 11 and 40 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7. Run 36: 60 overflow units after global route, 4,906 violations after eight detailed-route iterations (stopped there), 0 of 66,190 nets open. Paired plan: no overflow (run 39); 2,966 violations after seven iterations with the channel rows kept (run 38), 560 without them (run 39) | runs 36, 38 and 39 |
+| Routing layers | M1 to M7 | M2 to M7. Run 36: 60 overflow units after global route, 4,906 violations after eight detailed-route iterations (stopped there), 0 of 66,190 nets open. Paired plan: no overflow (run 39); 2,966 violations after seven iterations with the channel rows kept (run 38), 560 without them (run 39); the committed flow 136 after 14 iterations, stopped (run 40) | runs 36, 38, 39 and 40 |
 | SLVT share | at most 35% of cells | 11.43% of 66,899 cells in the routed design | run 19 |
 | Clock insertion delay | 350 ps at SS | 420.3 ps routed, extracted (run 36); 322.4 ps with global-route parasitics and 357.5 ps routed in the paired plan (run 39) | runs 36 and 39 |
-| Clock skew, SRAMs included | 80 ps at SS | 131.3 ps routed (run 36); 92.8 ps with global-route parasitics in the paired plan, set by one early SRAM tap, and 108.7 ps routed (run 39) | runs 36 and 39 |
+| Clock skew, SRAMs included | 80 ps at SS | 131.3 ps routed (run 36); 92.8 ps with global-route parasitics in the paired plan, set by one early SRAM tap, and 108.7 ps routed (run 39); 65.5 ps with global-route parasitics after the tap trim (run 40) | runs 36, 39 and 40 |
 | Port registers from the mean arrival | within 30 ps | 56.7 ps routed, 369 of 2,241 over (run 36; `signoff`'s clocks check passes its own spread limit); 16.2 ps with global-route parasitics and 31.0 ps routed in the paired plan (run 39) | runs 36 and 39 |
-| Collector to lane result skew | under 20 ps | 64.6 ps routed (run 36); 29.4 ps with global-route parasitics and 49.9 ps routed in the paired plan (run 39) | runs 36 and 39 |
+| Collector to lane result skew | under 20 ps | 64.6 ps routed (run 36); 29.4 ps with global-route parasitics and 49.9 ps routed in the paired plan (run 39); 29.3 ps with global-route parasitics (run 40) | runs 36, 39 and 40 |
 | Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%), `signoff`'s ir check on the present grid, pass | run 36 |
 | Liberty views against extracted timing | within 10 ps | late and early views within 10 ps at SS, TT and FF of run 36's extracted SPEF (view-check passes); the views are built, not committed | run 36 |
 | Two-instance row at SS and FF | setup and hold met | met with run 36's views: worst setup 647.1 ps at SS and 927.3 ps at FF, worst hold 157.4 ps at SS and 75.3 ps at FF | run 36 |
@@ -115,7 +112,7 @@ thread count: run 17's synthesis, floorplan, placement and clock tree, made with
 and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
 global routing and everything after it with 12 (`make signoff NUM_CORES=12`), run 29 its
 route stage with 12, and run 36 its route stage, fill, final report and GDS with 12 and its
-`signoff run` with `-j 4`. `make signoff` runs
+`signoff run` with `-j 4`. Run 40 ran every stage with the pinned 8. `make signoff` runs
 `signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
 checks, and prints its log when both are done.
 
@@ -136,36 +133,44 @@ checks, and prints its log when both are done.
 
 ## Open items
 
-- Not signed off, and release 1.0 not made. Run 36 is the best routed database: SIGNOFF FAIL with
-  routing, drc, lvs, slack and electrical open in `signoff/pending`, and clock-check failing among
-  the own checks. It ran eight detailed-route iterations on the command line's setting, where the
-  flow's own setting runs to zero violations within 64, and no ECO. `make signoff` from a clean
-  checkout at the pinned thread count has not run on the present flow; `signoff run --release`
-  has not run. The views (LEF and Liberty) are built from run 36 and pass view-check and
-  row-check, but are not committed or listed as `[[rebuilt]]`, and `doc/integration.rst` is not
-  brought up to run 36.
+- Not signed off, and release 1.0 not made. No database of the committed flow is routed: run 40
+  (`make signoff` from a clean checkout at the pinned 8 threads) was stopped in detailed routing
+  after 14 iterations with 136 violations, so `make signoff` has not yet given a verdict on the
+  present flow, `signoff run --release` has not run, and the views are not built from it.
+  Run 36 (centre plan) and run 39 (paired plan, from a work tree) remain the only signed
+  databases, both SIGNOFF FAIL with routing, drc, lvs, slack and electrical open under
+  `signoff/pending`, and clock-check failing among the own checks. Their builds are gone with
+  the machine. `make publish-views` and the `views/` folder for the `[[rebuilt]]` entries wait
+  for a signed database; `signoff/crf.toml` lists no `[[rebuilt]]` entry yet.
+- Detailed route of the paired plan: run 40 fell from 59,182 violations to 136 in 14 iterations,
+  by less than a tenth an iteration from iteration 11 while each took 5 to 8 minutes. After
+  iteration 10, 91 of 258 markers stood at the five M7 strap pairs over the writeback pins (the
+  grid ends them 2.16 um above the edge since `be2a8a9`, seen on a floorplan and held by the
+  layout check, not yet routed), and 167 in region L at x = 100 to 130 um, y = 80 to 100 um,
+  M2 and M3 end-of-line and spacing among cell pins, where run 39's markers gathered too. That
+  cluster is not traced.
+- Hold margin at global route: a margin above the flow's 10 ps buffers thousands of scan inputs
+  that the clock tree's repair leaves just above 10 ps (6,306 buffers at 20 ps), and the router's
+  first iteration then doubled (126,674 against 59,182). The flow repairs hold to 10 ps there, so
+  run 39's routed hold misses (-10.6 ps, 26 endpoints) are left to the ECO, which is off.
 - The ECO on the routed database stopped in its setup repair with GRT-0703 on run 36, with and
-  without the SRAM tap trim; the cause is not traced, and the ECO is off (`CRF_ECO ?= 0`). So the
-  tap trim has still not run on a routed database, and the routed setup, hold and slew misses of
-  run 36 are unrepaired.
-- The floorplan's crossing between regions W and E is the cause of run 29's and run 36's detailed-
-  route violations (north strip over column C). The paired column plan removes it (runs 38 and 39,
-  `runs/floorplan-candidates.rst`, section 23) but is a switch, not the default: run 38, with rows
-  in the channels, left 2,966 router violations after seven iterations, 2,669 of them in the
-  north-west corner where the west ports' nets enter above column A and run east over columns A
-  and B (a spread of those pins was not tried); run 39 (no channel
-  rows) has no global-route overflow and met timing before repair; its detailed route, stopped
-  by its setting after seven iterations, left 560 violations (falling 41% in the last), and its
-  `signoff run` gives SIGNOFF FAIL (routing, drc, lvs with 67 shorts, slack and electrical open). Routed, its clock misses insertion (357.5 ps), skew (108.7 ps), port
-  registers (31.0 ps, 23 of 2,239 over) and collector to lane result (49.9 ps). `scripts/routing_budget.tcl` still names its regions after the centre
-  plan, so its table for a paired run is mislabelled. The specification's floorplan section still
-  describes the centre plan.
-- The clock tree misses its limits routed (run 36: insertion 420.3 ps, skew 131.3 ps, port
-  registers 56.7 ps, collector to lane result 64.6 ps). In the paired plan at global route only
-  skew (92.8 ps, one early SRAM tap) and collector to lane result (29.4 ps) miss (run 39). A
-  double-spacing rule on the trunk and feeders is not applied, because the global router drops
-  such rules one net at a time wherever congestion is left and reruns all its iterations (runs
-  22, 23 and 27).
+  without the SRAM tap trim; the cause is not traced, and the ECO is off (`CRF_ECO ?= 0`). The
+  installed OpenROAD's message of that kind is "Fail to restore routing segments from guides";
+  `global_route -start_incremental` runs without it on run 40's repaired global route, so the
+  cause lies in the routed database or in the repair that follows, which were not read.
+- The clock tree at global route in the paired plan (run 40): insertion 322.4 ps, skew 65.5 ps
+  after the SRAM tap trim, port registers 16.2 ps, all within limits; collector to lane result
+  29.3 ps misses its 20 ps. Routed (run 39, before the trim): insertion 357.5 ps, skew 108.7 ps,
+  port registers 31.0 ps and collector to lane result 49.9 ps miss. A double-spacing rule on the
+  trunk and feeders is not applied, because the global router drops such rules one net at a time
+  wherever congestion is left and reruns all its iterations (runs 22, 23 and 27).
+- Starting utilization: the outline was sized for 48% (47.95% by that rule with the real taps).
+  In the paired plan the halos of columns B and C no longer overlap, so the same cells and taps
+  take 49.29% of the plan's own free core. The layout check holds the outline to its rule and
+  reports the plan's figure.
+- Run 38 (channel rows kept) left 2,669 of its 2,966 router violations at the north-west corner
+  where the west ports' nets enter above column A; a spread of those pins was not tried, since
+  the flow takes the rows out of the channels.
 - The timing at global route depends on where the router detours a few long nets. With the
   critical tenth of the nets first and resistance-aware layers, run 29 read -96.8 ps before
   repair against run 27's -887.0 ps, but run 30, whose placement differs from run 24's, read
@@ -203,7 +208,7 @@ checks, and prints its log when both are done.
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
   20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  routing run, and in 1,022 s on `5d88ded` beside run 40, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
