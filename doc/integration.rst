@@ -379,4 +379,4 @@ below. Its synthesis, floorplan, placement and clock tree ran with 8 threads, an
 The committed flow has not run to GDS, so its time is not known. In run 40, at the pinned 8
 threads, synthesis to global route took 53 minutes (synthesis 8, placement 12, clock tree 9 and
 global route 16), the repair at global route about 6, and the detailed router's first 14
-iterations 1 h 58 min before the run was stopped.
+iterations 2 h 8 min before the run was stopped.
