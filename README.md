@@ -147,8 +147,9 @@ checks, and prints its log when both are done.
   iteration 10, 91 of 258 markers stood at the five M7 strap pairs over the writeback pins (the
   grid ends them 2.16 um above the edge since `be2a8a9`, seen on a floorplan and held by the
   layout check, not yet routed), and 167 in region L at x = 100 to 130 um, y = 80 to 100 um,
-  M2 and M3 end-of-line and spacing among cell pins, where run 39's markers gathered too. That
-  cluster is not traced.
+  M2 and M3 end-of-line and spacing among cell pins, where run 39's markers gathered too. Its
+  tiles hold the highest pin density of region L (up to 32.1 pins per um2 at 61 to 66% cell
+  area); no density cap or padding has been tried there, and the cause is not confirmed.
 - Hold margin at global route: a margin above the flow's 10 ps buffers thousands of scan inputs
   that the clock tree's repair leaves just above 10 ps (6,306 buffers at 20 ps), and the router's
   first iteration then doubled (126,674 against 59,182). The flow repairs hold to 10 ps there, so
