@@ -263,7 +263,7 @@ further; where they change a row above, the later figure stands:
   positions were, in the paired plan (runs 38 and 39): columns A and B at the west edge, C and D at
   the east edge, one logic region between B and C. Run 39, with no rows in the channels beside A
   and D, has no global-route overflow, 18% less wire than run 36 and setup +4.0 ps before repair.
-  It is a switch (``CRF_COLUMN_PLAN``), not yet the flow's plan, until its detailed route ends.
+  It was a switch (``CRF_COLUMN_PLAN``) until run 40, and is the flow's plan since ``d1ba69b``.
 - F5: routed, run 36 reads insertion 420.3 ps, skew 131.3 ps, port registers 56.7 ps and collector
   to lane result 64.6 ps; the paired plan at global route reads 322.4, 92.8 (one early SRAM tap),
   16.2 and 29.4 ps (run 39). Still open.
