@@ -151,6 +151,8 @@ included. A dash means that the stage did not reach that figure.
                              after
                              iteration
                              13)
+   41    d8b22d1   base      5_1 global  -12.0      -12       +2.8      0         -       -
+                             route
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -254,4 +256,6 @@ Records:
   iteration 13 with 136 violations, so the run has no routed database and no sign-off run. Its
   timing is with global-route parasitics after the repair, and its DRC column is the router's
   count.
+- Run 41: floorplan-candidates.rst, section 27. The flow of ``95d3864`` (M7 straps kept off the
+  writeback pins) in a clean clone at 8 threads, taken to global route only.
 

@@ -146,7 +146,8 @@ checks, and prints its log when both are done.
   by less than a tenth an iteration from iteration 11 while each took 5 to 8 minutes. After
   iteration 10, 91 of 258 markers stood at the five M7 strap pairs over the writeback pins (the
   grid ends them 2.16 um above the edge since `be2a8a9`, seen on a floorplan and held by the
-  layout check, not yet routed), and 167 in region L at x = 100 to 130 um, y = 80 to 100 um,
+  layout check; run 41 took it to global route with no overflow and setup -12.0 ps before repair,
+  not yet routed), and 167 in region L at x = 100 to 130 um, y = 80 to 100 um,
   M2 and M3 end-of-line and spacing among cell pins, where run 39's markers gathered too. Its
   tiles hold the highest pin density of region L (up to 32.1 pins per um2 at 61 to 66% cell
   area); no density cap or padding has been tried there, and the cause is not confirmed.
