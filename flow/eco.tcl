@@ -36,6 +36,7 @@ if {!$::env(CRF_ECO)} {
 }
 
 source [file join [file dirname [info script]] tap_trim.tcl]
+source [file join [file dirname [info script]] branch_trim.tcl]
 
 # Changed nets are routed again as the global-route stage routed them.
 proc crf_resistance_aware {} {
@@ -107,18 +108,26 @@ proc crf_eco {} {
     error "ECO: the routed database holds no global routes to start from"
   }
   log_cmd global_route -start_incremental
-  # The tap trim is switched by CRF_TAP_TRIM (route.mk). On run 36's routed
-  # database the setup repair after it stopped with GRT-0703.
   if {$::env(CRF_TAP_TRIM)} {
     crf_trim_taps $block ECO
   } else {
     puts "eco.tcl: SRAM tap trim switched off (CRF_TAP_TRIM = 0, route.mk)"
   }
+  if {$::env(CRF_BRANCH_TRIM)} {
+    crf_trim_branch $block ECO
+  } else {
+    puts "eco.tcl: EX branch trim switched off (CRF_BRANCH_TRIM = 0, route.mk)"
+  }
   repair_design_helper
+
+  # A buffer that the repair removes merges two nets inside the incremental
+  # route, and the router stops (GRT-0703) where the removed buffer's pins
+  # are no segment's end on the routed database, as on run 36. The repair
+  # here only adds and resizes.
   log_cmd repair_timing -setup -setup_margin $::env(CRF_SETUP_MARGIN) \
-    -repair_tns $::env(CRF_TNS_END_PERCENT) -verbose
+    -repair_tns $::env(CRF_TNS_END_PERCENT) -skip_buffer_removal -verbose
   log_cmd repair_timing -hold -hold_margin $::env(CRF_HOLD_MARGIN) \
-    -setup_margin $::env(CRF_SETUP_MARGIN) -verbose
+    -setup_margin $::env(CRF_SETUP_MARGIN) -skip_buffer_removal -verbose
 
   # Cells that the repair neither added nor resized stay where they are.
   set locked {}

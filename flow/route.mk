@@ -48,19 +48,24 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ----------------------------------------------------------------------------
 # The ECO ahead of fill (eco.tcl) repairs the last misses on extracted
 # parasitics, and its detailed route takes the changed nets to zero
-# violations too.
+# violations too. Its setup repair adds and resizes but removes no buffer,
+# since a removal inside the incremental global route stopped run 36's ECO
+# with GRT-0703.
 #
-# Off: on run 36's routed database the ECO's setup repair stopped with
-# GRT-0703 (no route segment reaches a pin) in the incremental global route,
-# with the SRAM tap trim (CRF_TAP_TRIM) and without it. Run 36 went on to
-# fill without the ECO; the cause is not traced.
+# Off: on run 41's routed database the repair ran through (95 cells), but
+# the router stopped with DRT-1231 (no access point) at the SE pin of a scan
+# flop whose net, cell and neighbours the ECO had not changed, and did so
+# again with the new cells padded by a site.
 export CRF_ECO                  ?= 0
 export CRF_ECO_ROUTE_ITERATIONS ?= 64
 export CRF_TAP_TRIM             ?= 1
+# Collector and lane result leaves, trimmed on the extracted clock
+export CRF_BRANCH_TRIM          ?= 1
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 $(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl \
                                $(FLOW_DIR)/tap_trim.tcl
-$(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/tap_trim.tcl
+$(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/tap_trim.tcl \
+                                  $(FLOW_DIR)/branch_trim.tcl

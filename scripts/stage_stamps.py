@@ -93,6 +93,7 @@ clock_period.txt                                            constraints/crf_func
 5_3_fillcell.odb              5_2_route.odb                 flow/eco.tcl
                                                             flow/route.mk
                                                             flow/tap_trim.tcl
+                                                            flow/branch_trim.tcl
 
 5_route.odb                   5_3_fillcell.odb
 
