@@ -292,3 +292,22 @@ paired plan as its default:
 - F8: confirmed on the paired plan. A hold margin of 20 ps at global route added 6,306 buffers,
   and the router's first iteration left 126,674 violations against 59,182 with 33; the flow keeps
   the 10 ps margin there.
+
+Run 41 (sections 27 and 28 of the same record) is the committed flow from a clean checkout with
+the M7 straps kept off the writeback pins, routed and signed, and run 42 (section 29) its ECO:
+
+- F5: routed and extracted, the clock meets insertion (344.3 ps), skew (71.2 ps) and the port
+  registers (22.0 ps), and ``signoff``'s clocks check passes. Collector to lane result reads 33.6 ps
+  against 20 ps: each leaf net is within 1.7 ps, but the operand gates' subtrees arrive apart. The
+  ECO's branch trim took it to 27.4 ps in run 42, which did not finish. Still open for that item.
+- F6: closed for the router. Run 41's detailed route reached zero violations after 22 iterations
+  at the flow's setting, in 2 h 30 min with the repair; routing, DRC and LVS pass in ``signoff``.
+  The south-edge markers are gone, and the cluster in region L (107 of 124 markers after
+  iteration 10, among 549 crossbar ``OA22x2`` cells) cleared in the later iterations. The ECO is
+  still off: GRT-0703 is traced to buffer removal inside the incremental route and avoided, but
+  its detailed route stops with DRT-1231 on a pin that it did not change. Still open for the
+  ECO.
+- F7: the worst routed path is now inside the issue logic (``write_enable[1]`` to
+  ``read_row[46]``, -1.8 ps); the EX path meets timing. No RTL change.
+- F8: with the 10 ps hold margin the first router iteration left 56,707 violations, and hold is
+  met routed at every corner (+0.4 ps at FF). Closed.

@@ -16,24 +16,13 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The macro is not signed off, and no database of the present flow is routed: run 40, the committed
-flow from a clean checkout with the paired column plan, was stopped in detailed routing (runs
-record of the floorplan candidates, section 26). The pin tables of section 1 are read from the
-abstract of run 40's placement, whose pins the later stages do not move. The clock, row-check,
-scan and power figures of sections 2, 4 and 5 are still run 19's, from a centre-plan database that
-failed sign-off, and are replaced once a routed database of the present flow is signed. Run 36's
-own figures, where it differs from run 19 (centre plan, eight router iterations, no ECO):
-
-- static IR drop 8.7 mV (1.38%) in sign-off's IR check, against run 19's 10.2 mV (1.62%);
-- power on the workload at SS 52.5 mW, of which 34.7 mW from the SRAMs' views and the
-  specification's 2 mW for each (an estimate, the views being typical only);
-- the two-instance row with run 36's views: worst setup 647.1 ps at SS and 927.3 ps at FF, worst
-  hold 157.4 ps at SS and 75.3 ps at FF, every link met;
-- clock with extracted parasitics: registers' mean arrival 363.6 ps, port registers up to 56.7 ps
-  from it (369 of 2,241 over the 30 ps budget);
-- view check: every arc of the late and early views within 10 ps at SS, TT and FF.
-
-Where a figure was not measured, the text says so.
+The macro is not signed off. The figures below come from run 41, the committed flow from a clean
+checkout with the paired column plan, routed to zero violations (runs record of the floorplan
+candidates, sections 27 and 28). Its sign-off run leaves setup -1.8 ps on one internal endpoint and
+37 slew misses at SS open, and the collector to lane result clock skew misses its 20 ps. None of
+these lies on a port path. The views in ``views/`` are run 41's, and the pin tables of section 1
+are read from its abstract, which has the same pins as run 40's. Where a figure was not
+measured, the text says so.
 
 1 Abutment
 ==========
@@ -131,19 +120,17 @@ run north to south. They are listed below.
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
 its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
-leave on M7. Run 40's abstract, made before the grid kept them off, has them start at 0.264 um.
+leave on M7, as run 41's abstract shows.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%
 (12.6 mV at 0.63 V) at SS with each SRAM taken at 2 mW, and the chip's M8 and M9 grid keeps the
 remaining 1% (6.3 mV). The macro's figure takes every M7 strap as an ideal supply over its whole
 length, so the 6.3 mV holds from the chip's supply to any point of these pins. At the power of
-section 5 (53.0 mW in run 19) an instance draws 84 mA at 0.63 V.
+section 5 (50.5 mW in run 41) an instance draws 80 mA at 0.63 V.
 
-In run 19, sign-off's IR check measured 10.2 mV (1.62%) on VSS and 9.95 mV (1.58%) on VDD
-inside the macro, at the power of section 5 and with ideal supplies on the M7 pins. For the
-committed grid, the flow's own estimate on run 19's placement gives 1.60% on VDD and 1.36% on VSS.
-That grid has not been judged by sign-off's IR check.
+In run 41, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
+power of section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
 
 2 Clocks
 ========
@@ -158,59 +145,59 @@ at their pins.
 ---------------------------------
 
 The specification allows an insertion delay of at most 350 ps and a skew of 80 ps at SS, with
-registers on port paths within 30 ps of the mean arrival. On ``clk``, run 19's clock check with
-extracted parasitics reads 635.3 ps of insertion, 329.2 ps of skew and port registers up to
-153.9 ps from the mean, because the global router detoured the clock nets around the crowding.
-``ring_clk`` meets all three with 343.8 ps, 10.6 ps and 6.1 ps.
+registers on port paths within 30 ps of the mean arrival. On ``clk``, run 41's clock check with
+extracted parasitics reads 344.3 ps of insertion, 71.2 ps of skew with the SRAM clock pins, and
+port registers up to 22.0 ps from the mean. ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
 
-The registers of the west-east links were timed on run 19's netlist and extracted parasitics
-with the functional constraints. Their clock arrivals from the pin are listed below. The latest
-arrival includes the 5% late derate and the earliest the 5% early derate.
+The registers of the west-east links were timed on run 41's netlist and extracted parasitics
+with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
+arrivals from the pin are listed below. The latest arrival includes the 5% late derate and the
+earliest the 5% early derate.
 
-.. table:: Clock arrival at the link registers, run 19 (ps)
+.. table:: Clock arrival at the link registers, run 41 (ps)
 
-   ================================== ======= ================ ================ ============
-   Registers                          Count   Latest at SS     Latest at FF     Earliest, FF
-   ================================== ======= ================ ================ ============
-   Pass-through, west (capture)       272     454.0 to 474.5   307.3 to 322.3   269.1
-   Pass-through, east (launch)        272     512.8 to 522.2   358.1 to 363.3   313.9
-   Ring node, ``ring_clk`` (capture   46      334.3 to 343.8   228.0 to 238.9   201.6
-   and launch)
-   Every ``clk`` register and SRAM    8,520   306.0 to 635.3   194.1 to 458.3   171.3
+   ================================== ======= ================ ================ ================
+   Registers                          Count   Latest at SS     Latest at FF     Earliest at FF
+   ================================== ======= ================ ================ ================
+   Pass-through, west (capture)       272     321.7 to 333.9   192.2 to 198.0   167.8 to 172.2
+   Pass-through, east (launch)        272     317.7 to 322.9   186.9 to 193.5   162.9 to 168.8
+   Ring node, ``ring_clk``            222     246.9 to 250.1   145.2 to 149.0   126.1 to 130.2
+   Every ``clk`` register and SRAM    8,520   273.1 to 344.3   162.0 to 214.5   143.3 to 184.8
    clock pin
-   ================================== ======= ================ ================ ============
+   ================================== ======= ================ ================ ================
 
-The mean latest arrival over every ``clk`` sink is 494.8 ps at SS and 340.0 ps at FF. On average
-the east pass-through registers are clocked 42 ps (SS) and 39 ps (FF) after the west ones of the
-same instance, and the row check below includes that difference.
+The mean latest arrival over every ``clk`` sink is 326.3 ps at SS and 196.2 ps at FF. On average
+the east pass-through registers are clocked 11 ps (SS) and 7 ps (FF) before the west ones of the
+same instance, so a link's capture register is clocked later than its launch register by that
+much, and the row check below includes that difference.
 
 2.2 Row check
 -------------
 
 Each corner has a late view for setup (``crf_SS.lib``) and an early view for hold
-(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 19 every arc of
+(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 41 every arc of
 both views lies within 0.3 ps of the macro's extracted timing at SS, TT and FF (view check, limit
 10 ps). The row check joins two instances east to west, drives both clock pins from one port with
 no wire between them, and times every link with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. Its worst slack on each link is listed below.
 
-.. table:: Two abutted instances timed with run 19's views (ps)
+.. table:: Two abutted instances timed with run 41's views (ps)
 
    ====================== ===== ============ =========== ============ ===========
    Link                   Bits  Setup, SS    Hold, SS    Setup, FF    Hold, FF
    ====================== ===== ============ =========== ============ ===========
-   ``pass_*_data``        256   703.6        192.4       947.3        100.6
-   ``pass_*_tag``         15    803.6        190.9       984.6        100.0
-   ``pass_*_valid``       1     742.5        251.8       936.7        134.5
-   ``ring_*_addr``        4     8,609.1      389.0       9,167.5      214.1
-   ``ring_*_data``        32    9,341.8      240.2       9,580.4      116.4
-   ``ring_*_hop``         8     8,776.4      263.3       9,301.0      130.3
-   ``ring_*_valid``       1     9,084.7      203.1       9,435.1      107.1
-   ``ring_*_write``       1     9,056.3      195.9       9,433.4      100.7
+   ``pass_*_data``        256   799.4        156.2       1,014.0      69.7
+   ``pass_*_tag``         15    875.8        182.4       1,043.6      81.9
+   ``pass_*_valid``       1     770.2        282.2       978.2        155.8
+   ``ring_*_addr``        4     9,198.8      216.6       9,528.7      139.3
+   ``ring_*_data``        32    9,516.9      241.2       9,690.4      145.5
+   ``ring_*_hop``         8     9,080.6      272.5       9,474.9      154.9
+   ``ring_*_valid``       1     9,333.0      224.8       9,587.9      148.5
+   ``ring_*_write``       1     9,372.4      197.0       9,608.7      125.2
    ====================== ===== ============ =========== ============ ===========
 
 Setup and hold are met on every link at both corners. The tightest figure is the hold slack of
-the pass-through tag at FF, 100.0 ps.
+the pass-through data at FF, 69.7 ps.
 
 The row check was not run for four instances. A row of four has three links, each from the east
 output registers of one instance to the west input registers of the next. Every port is registered,
@@ -282,10 +269,10 @@ The load-store and ray-intersection unit on the south edge must follow these rul
 ======
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, each stitched by placement
-within its clock domain. The chains of run 19 are listed
+within its clock domain. The chains of run 41 are listed
 below, as the scan shift simulation of its routed netlist traced and measured them.
 
-.. table:: Scan chains, run 19
+.. table:: Scan chains, run 41
 
    ========= ============ ========= ===============================================
    Chain     Clock        Flops     Output
@@ -305,32 +292,32 @@ clock gates are open while ``scan_en`` is high, and the reset pins act directly 
 shift simulation held both resets high. The port budgets in shift mode are the functional shares
 of the 10 ns period: 3.5 ns west and east, 4.5 ns north (``scan_in`` and ``scan_out`` included)
 and 5.0 ns south, from the mean clock arrival, with 0 ns minimum delays. In functional use
-``scan_en`` and ``scan_mode`` are low. In run 19, shift mode meets setup at every corner (429.1 ps
-at SS) and misses hold by 114.3 ps at FF, on the same path as the functional mode.
+``scan_en`` and ``scan_mode`` are low. In run 41, shift mode meets setup at every corner (668.5 ps
+at SS) and hold at every corner (+0.4 ps at FF, on the same path as the functional mode).
 
 5 Power
 =======
 
-Sign-off's power check reports 53.0 mW at SS in run 19, on the routed netlist with extracted
-parasitics and the activity of the testbench's sustained workload over 6,874 ns (364.4 nJ). The
+Sign-off's power check reports 50.5 mW at SS in run 41, on the routed netlist with extracted
+parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.0 nJ). The
 SRAMs' views are typical only, so their share is an estimate. The check also adds the 2 mW that
 the IR budget takes for each SRAM to the power of its view. The parts are listed below.
 
-.. table:: Power on the workload at SS, run 19
+.. table:: Power on the workload at SS, run 41
 
    ========================================== ========= ==========================================
    Part                                       mW        Source
    ========================================== ========= ==========================================
-   Clock network                              4.0       standard cells, SS views
+   Clock network                              3.2       standard cells, SS views
    Registers                                  4.1       standard cells, SS views
-   Combinational cells                        10.2      standard cells, SS views
-   SRAMs, eight                               18.7      their views, 2.34 mW each (estimate)
+   Combinational cells                        8.4       standard cells, SS views
+   SRAMs, eight                               18.8      their views, 2.35 mW each (estimate)
    SRAM allowance, 2 mW each                  16.0      added by the sign-off configuration
-   Total                                      53.0
+   Total                                      50.5
    ========================================== ========= ==========================================
 
-The SRAMs' share is therefore 18.7 mW by their views, or 34.7 mW with the allowance that the
-sign-off figure includes.
+The SRAMs' share is therefore 18.8 mW by their views, or 34.8 mW with the allowance that the
+sign-off figure includes. Leakage is 2.3 mW of the total.
 
 6 Building the views
 ====================
@@ -360,23 +347,24 @@ below.
    ================================= ================================== =========================
 
 ``make view-check`` compares each Liberty view with the macro's extracted timing, and
-``make row-check`` times the two-instance row of section 2.2. The times of run 19 are listed
-below. Its synthesis, floorplan, placement and clock tree ran with 8 threads, and the rest with 12.
+``make row-check`` times the two-instance row of section 2.2. ``make publish-views`` copies the LEF
+abstract and the six Liberty views to ``views/``, and ``signoff`` confirms that a build gives the
+committed ones again. The times of run 41, at the pinned 8 threads, are listed below.
 
-.. table:: Build times, run 19
+.. table:: Build times, run 41
 
    ======================================================= ==================
    Step                                                    Time
    ======================================================= ==================
-   Synthesis to clock tree                                 28 min
-   Global route to GDS                                     1 h 42 min
-   ``signoff run``, with the own checks beside it          25 min
-   ``make views`` (SS, TT, FF and abstract), within that   16 min
-   ``make view-check``, within that                        4 min
+   Floorplan, placement and clock tree                     22 min
+   Global route                                            16 min
+   Repair at global route and detailed route               2 h 30 min
+   Fill, final report and GDS                              4 min
+   ``signoff run``, with the own checks beside it          22 min
+   ``make views`` (SS, TT, FF and abstract), within that   15 min
+   ``make view-check``, within that                        2 min
    ``make row-check``, within that                         under 1 min
    ======================================================= ==================
 
-The committed flow has not run to GDS, so its time is not known. In run 40, at the pinned 8
-threads, synthesis to global route took 53 minutes (synthesis 8, placement 12, clock tree 9 and
-global route 16), the repair at global route about 6, and the detailed router's first 14
-iterations 2 h 8 min before the run was stopped.
+Run 41's synthesis was not timed in its own session. In run 40 it took 8 minutes, so a clean
+``make signoff`` takes about 3 h 45 min.

@@ -219,8 +219,14 @@ capture the one-cycle EX path, hang below gates of their own. The tree builder g
 below the feeders and branches only, and early subtrees are then padded with delay buffers to the
 latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM inputs need 50 to
 60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare. A tap's long wire down
-its column is the least certain of the tree's estimates, so the ECO trims each tap again towards
-that aim with delay buffers in front of it, on the extracted wires.
+its column is the least certain of the tree's estimates, so the repair at global route trims each
+tap towards that aim with delay buffers in front of it, and the ECO trims it again on the extracted
+wires. The ECO also trims the collector and lane result leaves: a leaf that arrives early by at
+least half a buffer's delay gets a copy of its driver in front of the driver, which loads the
+parent net as the driver did. Routed, run 41 reads 344.3 ps of insertion, 71.2 ps of skew and
+port registers within 22.0 ps of the mean at SS, and 33.6 ps between the collector and lane
+result registers, which the branch trim took to 27.4 ps in run 42. The ECO is off (its router
+stops with DRT-1231), so the flow's database keeps the 33.6 ps, a miss of the 20 ps budget.
 
 The tree is balanced on placement estimates with clock wires taken on M5, and it is judged again
 on the global routes, where its nets share the tracks with the signals. The trunk's repeaters keep
@@ -370,7 +376,8 @@ pdngen cut the straps only just beside them, the pins' wires could not leave on 
 258 markers after the tenth detailed-route iteration of run 40 lay at the five strap pairs over
 that field. A temporary obstruction over each group of those pins therefore ends the straps
 there 2.16 um above the edge, and the layout check holds them to it (``routing/south_pin_clear``).
-IR drop was judged by sign-off on the grid before this change (1.38%, run 36).
+Sign-off's IR check reads 1.38% (8.7 mV) on this grid in run 41, as on the grid before the change
+in run 36.
 
 8.4 Routing budget
 ------------------

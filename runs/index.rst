@@ -153,6 +153,16 @@ included. A dash means that the stage did not reach that figure.
                              13)
    41    d8b22d1   base      5_1 global  -12.0      -12       +2.8      0         -       -
                              route
+   41    d8b22d1   base      repair at   +70.3      0         +10.1     0         -       -
+                             global
+                             route
+   41    d8b22d1   base      6_final     -1.8       -1.8      +0.4      0         0       21,045
+                             (signoff,
+                             no ECO)
+   42    d8b22d1   eco       ECO on run  -          -         -         -         -       -
+                             41's 5_2
+                             (DRT-1231,
+                             stopped)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -258,4 +268,10 @@ Records:
   count.
 - Run 41: floorplan-candidates.rst, section 27. The flow of ``95d3864`` (M7 straps kept off the
   writeback pins) in a clean clone at 8 threads, taken to global route only.
-
+- Run 41 routed: floorplan-candidates.rst, section 28. ``make signoff SIGNOFF_ARGS="-j 8 --record"``
+  in run 41's clean clone of ``95d3864`` from the route stage, at 8 threads. The 6_final row gives
+  ``signoff``'s slack figures (extracted parasitics) and the router's final count.
+- Run 42: floorplan-candidates.rst, section 29. The ECO (``CRF_ECO=1``) on a copy of run 41's
+  routed database, in a clone of ``01e4963`` with the ECO files of the work tree that became
+  ``859d0b2``, ORFS's own stage targets from fill to GDS at 8 threads. Its detailed route stopped
+  with DRT-1231 in each of three tries, so it has no database.

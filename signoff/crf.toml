@@ -64,3 +64,17 @@ reason = "four-phase request and acknowledge of the configuration handshake"
 scheme = "qualified"
 from   = ["u_ring.request_data*", "u_cfg.acknowledge_data*"]
 reason = "held stable while the request or acknowledge that qualifies them is high"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views builds them from the signed database, make publish-views copies
+# them here.
+
+[[rebuilt]]
+committed = "views/crf.lef"
+built     = "build/views/base/crf.lef"
+
+[[rebuilt]]
+committed = "views/crf_*.lib"
+built     = "build/views/base/crf_*.lib"
