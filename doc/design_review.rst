@@ -305,8 +305,8 @@ the M7 straps kept off the writeback pins, routed and signed, and run 42 (sectio
   The south-edge markers are gone, and the cluster in region L (107 of 124 markers after
   iteration 10, among 549 crossbar ``OA22x2`` cells) cleared in the later iterations. The ECO is
   still off: GRT-0703 is traced to buffer removal inside the incremental route and avoided, but
-  its detailed route stops with DRT-1231 on a pin that it did not change, and routes once that
-  pin's net is unrouted first (run 42). Still open for the ECO.
+  its detailed route stops with DRT-1231 on a pin that it did not change, and routes to zero violations
+  once that pin's net is unrouted first (run 42). Still open for the ECO.
 - F7: the worst routed path is now inside the issue logic (``write_enable[1]`` to
   ``read_row[46]``, -1.8 ps); the EX path meets timing. No RTL change.
 - F8: with the 10 ps hold margin the first router iteration left 56,707 violations, and hold is

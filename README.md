@@ -146,8 +146,8 @@ checks, and prints its log when both are done.
   tries (run 42, `runs/floorplan-candidates.rst`, section 29). Neither that flop, its net nor
   its neighbours had changed. A second router pass in the same session starts without wires.
   From the ECO's database before routing, a route in a session of its own stops the same way,
-  and with only that net unrouted it passes (1,438 violations after its first iteration, 29
-  after its eighth, not run to the end). The flow has no step that finds such nets ahead of the
+  and with only that net unrouted it reaches zero violations after nine iterations (37 min).
+  That database was not taken on to sign-off. The flow has no step that finds such nets ahead of the
   router.
 - Collector to lane result skew: 33.6 ps routed against 20 ps. Each leaf net is within 1.7 ps,
   but the tree builder balances each operand gate's subtree apart. The ECO's branch trim (a copy
