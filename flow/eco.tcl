@@ -8,7 +8,8 @@
 #      that the repair changes is estimated from placement from then on);
 #   3. legalize only the new and resized cells, every other cell locked;
 #   4. drop the wires of each net whose pins changed or moved, route those
-#      nets globally and then in detail, and repair antennas as the flow does.
+#      nets globally, drop the wires of each net that stops a probe route
+#      with DRT-1231, route in detail, and repair antennas as the flow does.
 # The detours are first repaired on global-route parasitics, ahead of the
 # detailed router (grt_repair.tcl); this round is for the misses left after
 # detailed routing. route.mk switches it on and off (CRF_ECO).
@@ -24,6 +25,29 @@ if {[info exists ::env(CRF_EXTRACT_DB)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(CRF_EXTRACT_SPEF)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Probe session
+# ----------------------------------------------------------------------------
+# The ECO runs this file again in a session of its own to route the changed
+# database for one iteration (crf_eco_probe below). The nets named in
+# CRF_PROBE_NETS lose their wires first, as in the ECO session.
+if {[info exists ::env(CRF_PROBE_DB)]} {
+  read_db $::env(CRF_PROBE_DB)
+  set block [ord::get_db_block]
+  foreach name $::env(CRF_PROBE_NETS) {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {[catch {detailed_route -verbose 1 -droute_end_iter 0} message]} {
+    puts "ECO probe: detailed route stopped: $message"
+  } else {
+    puts "ECO probe: detailed route ran its first iteration"
+  }
   exit
 }
 
@@ -74,6 +98,57 @@ proc crf_eco_net_pins {block} {
     dict set pins [$net getName] [lsort $list]
   }
   return $pins
+}
+
+# The detailed router can stop on a routed net that the ECO did not touch,
+# with DRT-1231 (a pin without access point): run 42 stopped so at the SE pin
+# of an unchanged scan flop, ten minutes in, and a second route in the same
+# session began from no wires. In a session of its own, the same database
+# routed to zero violations once that net's wires were dropped. So the
+# changed database is routed for one iteration in a probe session, each net
+# that stops it loses its wires, and the probe runs again until its first
+# iteration runs through. Returns the names of those nets. A probe that
+# stops in any other way, or on a pin that names no net, stops the ECO.
+proc crf_eco_probe {block} {
+  set probe_db $::env(RESULTS_DIR)/5_2_route_eco_probe.odb
+  write_db $probe_db
+  set nets {}
+  for {set probe 1} {$probe <= $::env(CRF_ECO_PROBES)} {incr probe} {
+    set log $::env(LOG_DIR)/5_3_eco_probe_$probe.log
+    set ::env(CRF_PROBE_DB)   $probe_db
+    set ::env(CRF_PROBE_NETS) $nets
+    puts "ECO: probe $probe, [llength $nets] nets without wires"
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PRE_FILLCELL_TCL) >& $log
+    unset ::env(CRF_PROBE_DB) ::env(CRF_PROBE_NETS)
+    set fh [open $log]
+    set text [read $fh]
+    close $fh
+    if {[regexp -line {^ECO probe: detailed route ran its first iteration$} $text]} {
+      puts "ECO: probe $probe ran its first iteration ($log)"
+      file delete $probe_db
+      return $nets
+    }
+    if {![regexp -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "ECO: probe $probe stopped without DRT-1231, see $log"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: probe $probe stopped at $pin, which names no cell"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: probe $probe stopped at $pin, which names no connected pin"
+    }
+    set name [[$iterm getNet] getName]
+    if {$name in $nets} {
+      error "ECO: probe $probe stopped at $pin again, with net $name already without wires"
+    }
+    puts "ECO: probe $probe stopped with DRT-1231 at $pin, net $name loses its wires"
+    lappend nets $name
+  }
+  error "ECO: $::env(CRF_ECO_PROBES) probes, each stopped with DRT-1231"
 }
 
 proc crf_eco {} {
@@ -170,6 +245,15 @@ proc crf_eco {} {
 
   log_cmd global_route -end_incremental -allow_congestion {*}[crf_resistance_aware] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set probed [crf_eco_probe $block]
+  foreach name $probed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $probed] unchanged nets lose their wires after the probes: $probed"
 
   # The router's -droute_end_iter names its last iteration, counted from 0,
   # so CRF_ECO_ROUTE_ITERATIONS iterations end at the one before it.

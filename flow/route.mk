@@ -52,11 +52,15 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # since a removal inside the incremental global route stopped run 36's ECO
 # with GRT-0703.
 #
-# Off: on run 41's routed database the repair ran through (95 cells), but
-# the router stopped with DRT-1231 (no access point) at the SE pin of a scan
-# flop whose net, cell and neighbours the ECO had not changed, and did so
-# again with the new cells padded by a site.
-export CRF_ECO                  ?= 0
+# The router can stop with DRT-1231 (no access point) on a routed net that
+# the ECO did not touch: run 42 stopped so at the SE pin of an unchanged
+# scan flop, and did so again with the new cells padded by a site. Probe
+# routes of one iteration, each in a session of their own, find such nets
+# ahead of the ECO's route, and those nets lose their wires (eco.tcl). At
+# most CRF_ECO_PROBES probes run; a probe that stops in any other way stops
+# the ECO.
+export CRF_ECO                  ?= 1
+export CRF_ECO_PROBES           ?= 4
 export CRF_ECO_ROUTE_ITERATIONS ?= 64
 export CRF_TAP_TRIM             ?= 1
 # Collector and lane result leaves, trimmed on the extracted clock
