@@ -108,68 +108,12 @@ proc crf_trim_branch {block label} {
   }
   puts [format "$label: EX branch %.1f ps after %d delay buffers" [expr {$high - $low}] $added]
 
-  # A copy of the driver moves a leaf by a whole buffer's delay (25 ps in
-  # run 42's ECO), so the last spread is taken in by the leaf drivers'
-  # threshold flavour: the driver of a late leaf becomes its SLVT twin and
-  # that of an early leaf its RVT twin. Twins share the footprint and about
-  # the input load, so the parent nets stay as they were. A driver changes
-  # once, and an early leaf is slowed only while it stays inside the spread.
-  set swapped [dict create]
-  set undone_total 0
-  for {set round 1} {$round <= 4} {incr round} {
-    if {$high - $low <= $window} {
-      break
-    }
-    set middle [expr {($low + $high) / 2.0}]
-    set changes {}
-    dict for {net range} $ranges {
-      lassign $range min max
-      set driver [crf_leaf_driver [$block findNet $net]]
-      set master [[$driver getMaster] getName]
-      if {[dict exists $swapped $net] || ![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
-        continue
-      }
-      if {$max > $middle + $window / 2.0} {
-        set twin ${stem}SL
-      } elseif {$min < $middle - $window / 2.0 && $max < $middle} {
-        set twin ${stem}R
-      } else {
-        continue
-      }
-      set cell [[ord::get_db] findMaster $twin]
-      if {$cell eq "NULL"} {
-        continue
-      }
-      $driver swapMaster $cell
-      dict set swapped $net $twin
-      lappend changes $net $min $max
-    }
-    if {![llength $changes]} {
-      break
-    }
-    set ranges [crf_leaf_ranges $leaves]
-    # An RVT driver that made its leaf the latest goes back to LVT.
-    lassign [crf_branch_spread $ranges] low high
-    set undone 0
-    foreach {net min max} $changes {
-      if {[string match *R [dict get $swapped $net]]
-          && [lindex [dict get $ranges $net] 1] >= $high} {
-        set driver [crf_leaf_driver [$block findNet $net]]
-        regexp {^(.*_ASAP7_75t_)R$} [[$driver getMaster] getName] -> stem
-        $driver swapMaster [[ord::get_db] findMaster ${stem}L]
-        incr undone
-      }
-    }
-    if {$undone} {
-      set ranges [crf_leaf_ranges $leaves]
-      lassign [crf_branch_spread $ranges] low high
-    }
-    incr undone_total $undone
-    puts [format "$label: EX branch threshold round %d, %d drivers swapped, %d undone,\
-                  %.1f to %.1f ps (%.1f ps)" $round [expr {[llength $changes] / 3}] $undone \
-            $low $high [expr {$high - $low}]]
-  }
-  puts [format "$label: EX branch %.1f ps after %d delay buffers and %d threshold swaps" \
-          [expr {$high - $low}] $added [expr {[dict size $swapped] - $undone_total}]]
+  # Leaf drivers swapped to their SLVT (late leaves) and RVT (early leaves)
+  # twins by swapMaster read 28.0 ps after 160 swaps in run 43's ECO, against
+  # 27.4 ps without, and the earliest leaf fell 14 ps below any before. The
+  # cause is not traced (a swap that drops the leaf net's extracted
+  # parasitics in this session would give it), so the arrivals that would
+  # steer a swap are not trusted, and no swap is made.
+
   return [expr {$high - $low}]
 }
