@@ -163,6 +163,12 @@ included. A dash means that the stage did not reach that figure.
                              41's 5_2
                              (DRT-1231,
                              stopped)
+   43    d8b22d1   eco       ECO on run  -          -         -         -         17      -
+                             41's 5_2
+                             with probes
+                             (stopped at
+                             iteration
+                             6)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -275,3 +281,6 @@ Records:
   routed database, in a clone of ``01e4963`` with the ECO files of the work tree that became
   ``859d0b2``, ORFS's own stage targets from fill to GDS at 8 threads. Its detailed route stopped
   with DRT-1231 in each of three tries, so it has no database.
+- Run 43: floorplan-candidates.rst, section 30. The ECO of ``5b72b23`` with its probe routes on
+  a copy of run 41's routed database, ORFS's own stage targets at 7 threads; its DRC column is
+  the ECO router's count after its sixth iteration, when a memory guard stopped it.
