@@ -188,9 +188,13 @@ ci: test ci-flow early
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every check runs even after a failure, and the target fails if any did.
-# The own checks run beside `signoff run`, whose output goes to a log that is
-# printed once it ends. SIGNOFF_ARGS passes options such as -j or --record.
-OWN_CHECKS   = xcheck scan-sim clock-check layout-check views view-check row-check bad-inputs
+# The views are built first, since signoff's rebuilt check compares the
+# committed views with them when it starts: in run 44 `signoff run` began
+# beside `make views` and its rebuilt check found no build/views/base/crf.lef.
+# The other own checks run beside `signoff run`, whose output goes to a log
+# that is printed once it ends. SIGNOFF_ARGS passes options such as -j or
+# --record.
+OWN_CHECKS   = xcheck scan-sim clock-check layout-check view-check row-check bad-inputs
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_LOG   = $(CURDIR)/build/signoff_run.log
 
@@ -198,6 +202,7 @@ SIGNOFF_LOG   = $(CURDIR)/build/signoff_run.log
 
 signoff: flow
 	status=0; \
+	$(MAKE) --no-print-directory views || { echo "make signoff: views FAIL"; status=1; }; \
 	signoff run signoff/crf.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAIL"; status=1; }; \
