@@ -311,3 +311,19 @@ the M7 straps kept off the writeback pins, routed and signed, and run 42 (sectio
   ``read_row[46]``, -1.8 ps); the EX path meets timing. No RTL change.
 - F8: with the 10 ps hold margin the first router iteration left 56,707 violations, and hold is
   met routed at every corner (+0.4 ps at FF). Closed.
+
+Run 44 (section 31 of the same record) is ``make signoff`` from a clean checkout of ``47c7338``
+with the ECO on, and run 43 (section 30) the ECO's probe routes tried on a copy of run 41's
+database:
+
+- F5: after the ECO the clock meets insertion (344.2 ps), skew (68.1 ps) and the port registers
+  (22.3 ps). Collector to lane result reads 26.2 ps against 20 ps, after driver copies (27.4 ps
+  on the ECO's extracted clock), a smaller driver or BUFx2 ahead (worse at global route, run 41)
+  and threshold swaps of the leaf drivers (28.0 ps, run 43). Still open for that item, with the
+  best figure 26.2 ps.
+- F6: closed. The ECO is a scripted stage of the flow again: probe routes in sessions of their own
+  find the unchanged net that stopped run 42's router with DRT-1231 and drop its wires, and the
+  ECO's route reached zero violations after 10 iterations (39 min 40 s).
+- F7: closed. After the ECO, setup is +14.9 ps at SS on every endpoint in ``signoff``'s slack
+  check; no RTL change was needed.
+- F9: CI passed in 1,135 s on a clean clone of ``47c7338``, beside run 44.

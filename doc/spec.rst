@@ -223,10 +223,13 @@ its column is the least certain of the tree's estimates, so the repair at global
 tap towards that aim with delay buffers in front of it, and the ECO trims it again on the extracted
 wires. The ECO also trims the collector and lane result leaves: a leaf that arrives early by at
 least half a buffer's delay gets a copy of its driver in front of the driver, which loads the
-parent net as the driver did. Routed, run 41 reads 344.3 ps of insertion, 71.2 ps of skew and
-port registers within 22.0 ps of the mean at SS, and 33.6 ps between the collector and lane
-result registers, which the branch trim took to 27.4 ps in run 42. The ECO is off (its router
-stops with DRT-1231), so the flow's database keeps the 33.6 ps, a miss of the 20 ps budget.
+parent net as the driver did. Routed, before the ECO, run 44 (as run 41) reads 33.6 ps between
+the collector and lane result registers; the branch trim takes it to 27.4 ps on the extracted
+clock, and after the ECO's route the clock check reads 344.2 ps of insertion, 68.1 ps of skew,
+port registers within 22.3 ps of the mean at SS, and 26.2 ps between the collector and lane
+result registers, a miss of the 20 ps budget. The trim leaves a leaf that is short by less than
+half a buffer (25 ps a copy), and neither a smaller driver, a BUFx2 ahead, nor threshold swaps of
+the leaf drivers (run 43) did better.
 
 The tree is balanced on placement estimates with clock wires taken on M5, and it is judged again
 on the global routes, where its nets share the tracks with the signals. The trunk's repeaters keep

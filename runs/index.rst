@@ -169,6 +169,13 @@ included. A dash means that the stage did not reach that figure.
                              (stopped at
                              iteration
                              6)
+   44    d8b22d1   base      5_2 route   +70.3      0         +10.1     0         0       -
+                             (repair at
+                             global
+                             route)
+   44    d8b22d1   base      6_final     +14.9      0         +7.9      0         0       21,054
+                             (signoff,
+                             ECO)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -284,3 +291,8 @@ Records:
 - Run 43: floorplan-candidates.rst, section 30. The ECO of ``5b72b23`` with its probe routes on
   a copy of run 41's routed database, ORFS's own stage targets at 7 threads; its DRC column is
   the ECO router's count after its sixth iteration, when a memory guard stopped it.
+- Run 44: floorplan-candidates.rst, section 31. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
+  a clean clone of ``47c7338`` from an empty build at the pinned 8 threads, with the ECO and its
+  probe routes; the second ``signoff run`` and the release run on its database follow in the same
+  section. The 6_final row gives ``signoff``'s slack figures (extracted parasitics); DRC is the
+  router's count.

@@ -9,31 +9,28 @@ and shift operations, and merges the results back into thread order. A 512-bit e
 return path and a register ring pass through from west to east, so that four instances abut in a
 row.
 
-![crf routed (run 41): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run41_routed.png)
+![crf routed (run 44): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run44_routed.png)
 
-The design is not signed off, and release 1.0 has not been made: no `v1.0` tag exists. The RTL
-is frozen at `d8b22d1`, with the outline that the 48% derivation gave: a die of 242.136 by
-120.960 um (29,288.8 um2) and a core of 239.976 by 118.800 um.
+Run 44 is release 1.0's run: `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of
+`47c7338` from an empty build, at the pinned 8 threads (`runs/floorplan-candidates.rst`, section
+31). It routed to zero violations, and the ECO on the routed database repaired the last setup,
+hold and slew misses and routed its changes to zero violations. `signoff run` on its database
+passes slack (setup +14.9 ps at SS), electrical, clocks, routing, DRC, LVS, IR drop and power.
 
-Run 41 is the first route of the committed flow to zero violations (`runs/floorplan-candidates.rst`,
-sections 27 and 28). It was made by `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone
-of `95d3864`, at the pinned 8 threads, and its stage inputs equal those of `01e4963`. The flow
-uses the paired column plan (columns A and B at the west edge, C and D at the east edge, one logic
-region L between B and C, no rows in the channels beside A and D), with the M7 supply straps kept
-off the writeback pins. Its global route has no overflow, and the detailed router reached zero
-violations after 22 iterations (2 h 30 min with the repair at global route). `signoff run` gives
-SIGNOFF OPEN with 27 checks passing, routing, DRC, LVS, power, IR drop, clocks and the rebuilt
-views among them. Two checks stay open under `signoff/pending`:
+The design is not signed off against the whole specification: the own clock check misses the
+collector to lane result skew, 26.2 ps against 20 ps, after three different attempts (a copy of
+the driver ahead of early leaves, a smaller driver or BUFx2 ahead, and threshold swaps of the
+leaf drivers). That row stays open in `signoff/pending` (`own:clock-check:branch`). Every other
+own check passes. On run 44's database, after the commit that publishes its views and record (`2a9804a`), `signoff
+run -j 7` gives SIGNOFF PASS (29 passed), and `signoff run --release` gives SIGNOFF PASS too
+(`runs/floorplan-candidates.rst`, section 31). Release 1.0 is that database and the commit tagged
+`v1.0`, with the skew miss above listed.
 
-- slack: setup -1.8 ps at SS in `func` on 1 of 28,483 endpoints; hold is met at every corner
-  (+0.4 ps at FF);
-- electrical: 37 pins over the 320 ps slew limit at SS (worst 359.9 ps).
-
-Both are for the ECO on the routed database. Its repair now runs on run 41's database, but its
-detailed route stops with DRT-1231 at one scan flop's SE pin that it did not change (run 42,
-section 29), so the ECO is off. Among the own checks only clock-check fails: the collector to lane
-result skew is 33.6 ps against 20 ps. Insertion delay (344.3 ps), skew (71.2 ps) and the port
-registers (22.0 ps) are within their limits.
+The RTL is frozen at `d8b22d1`, with the outline that the 48% derivation gave: a die of 242.136
+by 120.960 um (29,288.8 um2) and a core of 239.976 by 118.800 um. The flow uses the paired column
+plan (columns A and B at the west edge, C and D at the east edge, one logic region L between B
+and C, no rows in the channels beside A and D), with the M7 supply straps kept off the writeback
+pins.
 
 ## Targets and results
 
@@ -44,30 +41,30 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | -1.8 ps in `signoff`'s slack check on the routed design, extracted parasitics, on 1 of 28,483 endpoints (`u_core.u_issue.write_enable[1]` to `u_core.u_issue.read_row[46]`); +70.3 ps with global-route parasitics after the repair on them. Run 36 (centre plan): -209.7 ps | run 41 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +14.9 ps in `signoff`'s slack check on the routed design after the ECO, extracted parasitics, every endpoint met (TNS 0). Before the ECO -1.8 ps on 1 of 28,483 endpoints (run 41 and run 44 alike) | run 44 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +0.4 ps at FF and +22.5 ps at SS in `signoff`'s slack check, both modes | run 41 |
-| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,077 placed cells in the routed design, taps and fill excluded | runs 11 and 41 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +7.9 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 73 hold buffers | run 44 |
+| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,172 placed cells in the routed design, taps and fill excluded | runs 11 and 44 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.95% by that rule with the placed taps, 49.29% over the paired plan's own free core (run 40) | runs 11 and 40 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, 0 open nets, 881,352 um of wire. Run 36 (centre plan): 4,906 violations after eight iterations, stopped | run 41 |
-| SLVT share | at most 35% of cells | 14.49% of 60,077 cells in the routed design | run 41 |
-| Clock insertion delay | 350 ps at SS | 344.3 ps routed, extracted (SRAM clock pins from 273.1 ps) | run 41 |
-| Clock skew, SRAMs included | 80 ps at SS | 71.2 ps over 8,520 sinks, routed, extracted | run 41 |
-| Port registers from the mean arrival | within 30 ps | 22.0 ps, 0 of 2,239 over | run 41 |
-| Collector to lane result skew | under 20 ps | 33.6 ps routed (means 331.9 and 334.2 ps), a miss; 29.4 ps with global-route parasitics. The ECO's branch trim took 33.6 to 27.4 ps on this database (run 42), but the ECO does not finish | runs 41 and 42 |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%), `signoff`'s ir check, pass | run 41 |
-| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF within 0.3 ps of the extracted timing (view-check passes); committed under `views/` | run 41 |
-| Two-instance row at SS and FF | setup and hold met | met with run 41's views: worst setup 770.2 ps at SS and 978.2 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 41 |
-| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 41 |
-| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 41 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 41, CI |
-| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 41, CI |
-| Power | no target | 50.5 mW on the bench's workload at SS, of which 34.8 mW from the SRAMs (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 41 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF OPEN with 27 checks passing, routing, drc, lvs and rebuilt among them; slack (setup -1.8 ps, 1 endpoint) and electrical (37 slew pins at SS) open under `signoff/pending`; antenna N/A (no rules in the kit). The run's first `signoff run` gave SIGNOFF FAIL on run 36's stale pending rows for routing, drc and lvs, which were then removed | run 41 |
+| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, and the ECO's route 0 after 10; 881,570 um of wire | run 44 |
+| SLVT share | at most 35% of cells | 14.47% of 60,172 cells in the routed design | run 44 |
+| Clock insertion delay | 350 ps at SS | 344.2 ps routed, extracted (SRAM clock pins from 276.1 ps) | run 44 |
+| Clock skew, SRAMs included | 80 ps at SS | 68.1 ps over 8,520 sinks, routed, extracted | run 44 |
+| Port registers from the mean arrival | within 30 ps | 22.3 ps, 0 of 2,239 over | run 44 |
+| Collector to lane result skew | under 20 ps | 26.2 ps routed after the ECO (means 332.8 and 334.2 ps), a miss; 33.6 ps before the ECO's branch trim | run 44 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | `signoff`'s ir check passes (run 41: 8.7 mV, 1.38%; run 44's figure not copied out) | run 44 |
+| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF within 0.3 ps of the extracted timing (view-check passes); committed under `views/` | run 44 |
+| Two-instance row at SS and FF | setup and hold met | met with run 44's views: worst setup 769.3 ps at SS and 977.7 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 44 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 44 |
+| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 44 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 44, CI |
+| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 44, CI |
+| Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.493`); the SRAMs' share read 34.8 mW in run 41 (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 44 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, in `signoff run` and in `signoff run --release` on run 44's database; antenna N/A (no rules in the kit). The first `signoff run` inside `make signoff` gave SIGNOFF FAIL only on run 41's stale pending rows for slack and electrical and on rebuilt, which ran before the views were built (`make signoff` builds them first from `2a9804a`) | run 44 |
 
 ## Test command
 
