@@ -4,8 +4,10 @@
 # Sourced ahead of fill (PRE_FILLCELL_TCL) on the detailed-routed database,
 # with the SDC that the flow wrote after global routing. One round:
 #   1. extract the routed wires and time both corners with them;
-#   2. repair slew, capacitance, setup and hold with those parasitics (a net
-#      that the repair changes is estimated from placement from then on);
+#   2. swap the EX branch's clock buffers to their threshold twins, then trim
+#      the SRAM taps and the EX branch with delay buffers, and repair slew,
+#      capacitance, setup and hold with those parasitics (a net that the
+#      repair changes is estimated from placement from then on);
 #   3. legalize only the new and resized cells, every other cell locked;
 #   4. drop the wires of each net whose pins changed or moved, route those
 #      nets globally, drop the wires of each net that stops a probe route
@@ -169,6 +171,14 @@ proc crf_eco {} {
   estimate_parasitics -placement
   read_spef $spef
   crf_eco_report "before repair, extracted parasitics"
+
+  # The EX branch's threshold swaps come first, while every net still has
+  # its extracted parasitics (branch_trim.tcl). A swap keeps the footprint
+  # and the pins, so the swapped cells count as unchanged below and their
+  # nets keep their wires.
+  if {$::env(CRF_BRANCH_TRIM)} {
+    crf_swap_branch $block ECO
+  }
 
   set masters [dict create]
   foreach inst [$block getInsts] {
