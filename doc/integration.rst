@@ -16,13 +16,14 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The macro is not signed off. The figures below come from run 41, the committed flow from a clean
-checkout with the paired column plan, routed to zero violations (runs record of the floorplan
-candidates, sections 27 and 28). Its sign-off run leaves setup -1.8 ps on one internal endpoint and
-37 slew misses at SS open, and the collector to lane result clock skew misses its 20 ps. None of
-these lies on a port path. The views in ``views/`` are run 41's, and the pin tables of section 1
-are read from its abstract, which has the same pins as run 40's. Where a figure was not
-measured, the text says so.
+The figures below come from run 44, ``make signoff`` of the committed flow from a clean checkout
+with the paired column plan, routed to zero violations and repaired by the scripted ECO on the
+routed database (runs record of the floorplan candidates, section 31). ``signoff run`` gives
+SIGNOFF PASS on its database, in the normal and in the release run. The macro is still not signed
+off against the whole specification: the project's own clock check misses the skew between the
+collector and lane result registers (26.2 ps against 20 ps). That skew lies on no port path. The
+views in ``views/`` are run 44's, and the pin tables of section 1 are read from its abstract, which
+has the same pins as run 40's. Where a figure was not measured, the text says so.
 
 1 Abutment
 ==========
@@ -120,16 +121,16 @@ run north to south. They are listed below.
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
 its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
-leave on M7, as run 41's abstract shows.
+leave on M7, as run 44's abstract shows.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%
 (12.6 mV at 0.63 V) at SS with each SRAM taken at 2 mW, and the chip's M8 and M9 grid keeps the
 remaining 1% (6.3 mV). The macro's figure takes every M7 strap as an ideal supply over its whole
 length, so the 6.3 mV holds from the chip's supply to any point of these pins. At the power of
-section 5 (50.5 mW in run 41) an instance draws 80 mA at 0.63 V.
+section 5 (50.5 mW in run 44) an instance draws 80 mA at 0.63 V.
 
-In run 41, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
+In run 44, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
 power of section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
 
 2 Clocks
@@ -145,16 +146,16 @@ at their pins.
 ---------------------------------
 
 The specification allows an insertion delay of at most 350 ps and a skew of 80 ps at SS, with
-registers on port paths within 30 ps of the mean arrival. On ``clk``, run 41's clock check with
-extracted parasitics reads 344.3 ps of insertion, 71.2 ps of skew with the SRAM clock pins, and
-port registers up to 22.0 ps from the mean. ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
+registers on port paths within 30 ps of the mean arrival. On ``clk``, run 44's clock check with
+extracted parasitics reads 344.2 ps of insertion, 68.1 ps of skew with the SRAM clock pins, and
+port registers up to 22.3 ps from the mean. ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
 
-The registers of the west-east links were timed on run 41's netlist and extracted parasitics
+The registers of the west-east links were timed on run 44's netlist and extracted parasitics
 with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
 arrivals from the pin are listed below. The latest arrival includes the 5% late derate and the
 earliest the 5% early derate.
 
-.. table:: Clock arrival at the link registers, run 41 (ps)
+.. table:: Clock arrival at the link registers, run 44 (ps)
 
    ================================== ======= ================ ================ ================
    Registers                          Count   Latest at SS     Latest at FF     Earliest at FF
@@ -162,11 +163,11 @@ earliest the 5% early derate.
    Pass-through, west (capture)       272     321.7 to 333.9   192.2 to 198.0   167.8 to 172.2
    Pass-through, east (launch)        272     317.7 to 322.9   186.9 to 193.5   162.9 to 168.8
    Ring node, ``ring_clk``            222     246.9 to 250.1   145.2 to 149.0   126.1 to 130.2
-   Every ``clk`` register and SRAM    8,520   273.1 to 344.3   162.0 to 214.5   143.3 to 184.8
+   Every ``clk`` register and SRAM    8,520   276.1 to 344.2   162.0 to 214.5   143.3 to 184.8
    clock pin
    ================================== ======= ================ ================ ================
 
-The mean latest arrival over every ``clk`` sink is 326.3 ps at SS and 196.2 ps at FF. On average
+The mean latest arrival over every ``clk`` sink is 326.5 ps at SS and 196.4 ps at FF. On average
 the east pass-through registers are clocked 11 ps (SS) and 7 ps (FF) before the west ones of the
 same instance, so a link's capture register is clocked later than its launch register by that
 much, and the row check below includes that difference.
@@ -175,25 +176,25 @@ much, and the row check below includes that difference.
 -------------
 
 Each corner has a late view for setup (``crf_SS.lib``) and an early view for hold
-(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 41 every arc of
+(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 44 every arc of
 both views lies within 0.3 ps of the macro's extracted timing at SS, TT and FF (view check, limit
 10 ps). The row check joins two instances east to west, drives both clock pins from one port with
 no wire between them, and times every link with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. Its worst slack on each link is listed below.
 
-.. table:: Two abutted instances timed with run 41's views (ps)
+.. table:: Two abutted instances timed with run 44's views (ps)
 
    ====================== ===== ============ =========== ============ ===========
    Link                   Bits  Setup, SS    Hold, SS    Setup, FF    Hold, FF
    ====================== ===== ============ =========== ============ ===========
    ``pass_*_data``        256   799.4        156.2       1,014.0      69.7
-   ``pass_*_tag``         15    875.8        182.4       1,043.6      81.9
-   ``pass_*_valid``       1     770.2        282.2       978.2        155.8
-   ``ring_*_addr``        4     9,198.8      216.6       9,528.7      139.3
-   ``ring_*_data``        32    9,516.9      241.2       9,690.4      145.5
-   ``ring_*_hop``         8     9,080.6      272.5       9,474.9      154.9
-   ``ring_*_valid``       1     9,333.0      224.8       9,587.9      148.5
-   ``ring_*_write``       1     9,372.4      197.0       9,608.7      125.2
+   ``pass_*_tag``         15    875.8        182.5       1,043.6      81.9
+   ``pass_*_valid``       1     769.3        282.7       977.7        156.2
+   ``ring_*_addr``        4     9,198.7      216.6       9,528.7      139.3
+   ``ring_*_data``        32    9,517.1      240.6       9,690.6      145.5
+   ``ring_*_hop``         8     9,081.2      272.4       9,475.2      154.9
+   ``ring_*_valid``       1     9,333.6      224.8       9,587.9      148.5
+   ``ring_*_write``       1     9,373.1      197.0       9,609.0      125.2
    ====================== ===== ============ =========== ============ ===========
 
 Setup and hold are met on every link at both corners. The tightest figure is the hold slack of
@@ -269,10 +270,10 @@ The load-store and ray-intersection unit on the south edge must follow these rul
 ======
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, each stitched by placement
-within its clock domain. The chains of run 41 are listed
+within its clock domain. The chains of run 44 are listed
 below, as the scan shift simulation of its routed netlist traced and measured them.
 
-.. table:: Scan chains, run 41
+.. table:: Scan chains, run 44
 
    ========= ============ ========= ===============================================
    Chain     Clock        Flops     Output
@@ -292,28 +293,28 @@ clock gates are open while ``scan_en`` is high, and the reset pins act directly 
 shift simulation held both resets high. The port budgets in shift mode are the functional shares
 of the 10 ns period: 3.5 ns west and east, 4.5 ns north (``scan_in`` and ``scan_out`` included)
 and 5.0 ns south, from the mean clock arrival, with 0 ns minimum delays. In functional use
-``scan_en`` and ``scan_mode`` are low. In run 41, shift mode meets setup at every corner (668.5 ps
-at SS) and hold at every corner (+0.4 ps at FF, on the same path as the functional mode).
+``scan_en`` and ``scan_mode`` are low. In run 44, shift mode meets setup at every corner (667.7 ps
+at SS) and hold at every corner (+7.9 ps at FF, the same figure as the functional mode).
 
 5 Power
 =======
 
-Sign-off's power check reports 50.5 mW at SS in run 41, on the routed netlist with extracted
-parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.0 nJ). The
+Sign-off's power check reports 50.5 mW at SS in run 44, on the routed netlist with extracted
+parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.1 nJ). The
 SRAMs' views are typical only, so their share is an estimate. The check also adds the 2 mW that
 the IR budget takes for each SRAM to the power of its view. The parts are listed below.
 
-.. table:: Power on the workload at SS, run 41
+.. table:: Power on the workload at SS, run 44
 
    ========================================== ========= ==========================================
    Part                                       mW        Source
    ========================================== ========= ==========================================
-   Clock network                              3.2       standard cells, SS views
+   Clock network                              3.3       standard cells, SS views
    Registers                                  4.1       standard cells, SS views
    Combinational cells                        8.4       standard cells, SS views
    SRAMs, eight                               18.8      their views, 2.35 mW each (estimate)
    SRAM allowance, 2 mW each                  16.0      added by the sign-off configuration
-   Total                                      50.5
+   Total                                      50.5      the parts, rounded, add up to 50.6
    ========================================== ========= ==========================================
 
 The SRAMs' share is therefore 18.8 mW by their views, or 34.8 mW with the allowance that the
