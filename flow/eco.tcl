@@ -175,9 +175,16 @@ proc crf_eco {} {
   # The EX branch's threshold swaps come first, while every net still has
   # its extracted parasitics (branch_trim.tcl). A swap keeps the footprint
   # and the pins, so the swapped cells count as unchanged below and their
-  # nets keep their wires.
+  # nets keep their wires. The swaps leave the nets on their pins marked for
+  # estimation, and the resizer's next edit then stops (EST-0104,
+  # inconsistent parasitics state, run 47's first try), so the parasitics
+  # are set up again as at the start: estimates, then the extracted wires,
+  # which the swaps did not change.
   if {$::env(CRF_BRANCH_TRIM)} {
     crf_swap_branch $block ECO
+    estimate_parasitics -placement
+    read_spef $spef
+    crf_eco_report "after the EX branch's threshold swaps, extracted parasitics"
   }
 
   set masters [dict create]
