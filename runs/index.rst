@@ -176,6 +176,16 @@ included. A dash means that the stage did not reach that figure.
    44    d8b22d1   base      6_final     +14.9      0         +7.9      0         0       21,054
                              (signoff,
                              ECO)
+   45    d8b22d1   base      5_2 route   -          -         -         -         -       -
+                             (stopped)
+   46    d8b22d1   base      synthesis   -          -         -         -         -       -
+                             (stopped)
+   47    d8b22d1   eco       ECO on run  -1.8       -1.8      +1.6      -         1,247   -
+                             44's 5_2,
+                             swaps first
+                             (stopped at
+                             iteration
+                             1)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -296,3 +306,10 @@ Records:
   probe routes; the second ``signoff run`` and the release run on its database follow in the same
   section. The 6_final row gives ``signoff``'s slack figures (extracted parasitics); DRC is the
   router's count.
+- Runs 45 and 46: floorplan-candidates.rst, section 32. ``make signoff`` in clean clones of
+  ``bf1c352`` and ``fc56e69``, stopped in the route stage and in synthesis for the ECO's threshold
+  swaps.
+- Run 47: floorplan-candidates.rst, section 32. The ECO of ``18f40a6`` (threshold swaps first) on
+  a copy of run 44's routed database, ORFS's own stage targets at 6 threads; its figures are the
+  ECO's before its repair, and DRC is the ECO router's count after iteration 0, before a memory
+  guard stopped it.
