@@ -327,3 +327,13 @@ database:
 - F7: closed. After the ECO, setup is +14.9 ps at SS on every endpoint in ``signoff``'s slack
   check; no RTL change was needed.
 - F9: CI passed in 1,135 s on a clean clone of ``47c7338``, beside run 44.
+
+Run 48 (sections 32 and 33 of the same record) is ``make signoff`` from a clean checkout of
+``18f40a6``, whose ECO swaps the EX branch's clock buffers to their threshold twins first, on the
+extracted parasitics:
+
+- F5: closed. 37 swaps took the collector to lane result skew from 33.6 to 14.5 ps on the
+  extracted clock, and the clock check reads 14.4 ps after the ECO's route (limit 20 ps), with
+  insertion 344.2 ps, skew 68.1 ps and port registers 21.6 ps. Run 43's swaps had been judged on
+  nets that had lost their extracted wires after an ``insert_buffer`` in the same session
+  (traced in section 32).

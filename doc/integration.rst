@@ -16,14 +16,15 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The figures below come from run 44, ``make signoff`` of the committed flow from a clean checkout
+The figures below come from run 48, ``make signoff`` of the committed flow from a clean checkout
 with the paired column plan, routed to zero violations and repaired by the scripted ECO on the
-routed database (runs record of the floorplan candidates, section 31). ``signoff run`` gives
-SIGNOFF PASS on its database, in the normal and in the release run. The macro is still not signed
-off against the whole specification: the project's own clock check misses the skew between the
-collector and lane result registers (26.2 ps against 20 ps). That skew lies on no port path. The
-views in ``views/`` are run 44's, and the pin tables of section 1 are read from its abstract, which
-has the same pins as run 40's. Where a figure was not measured, the text says so.
+routed database, which also swaps the EX branch's clock buffers to their threshold twins (runs
+record of the floorplan candidates, sections 32 and 33). Every own check passes on it, and
+``signoff run --release`` on its database with its views committed gives the verdict that the
+README quotes. The views in ``views/`` are run 48's, and the pin tables of section 1 are read from
+its abstract, which has the same pins as run 40's. The clock arrivals at the link registers are
+run 44's: ``make link-arrivals`` did not run on run 48. Where a figure was not measured, the text
+says so.
 
 1 Abutment
 ==========
@@ -121,7 +122,7 @@ run north to south. They are listed below.
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
 its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
-leave on M7, as run 44's abstract shows.
+leave on M7, as run 48's abstract shows.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%
@@ -146,9 +147,9 @@ at their pins.
 ---------------------------------
 
 The specification allows an insertion delay of at most 350 ps and a skew of 80 ps at SS, with
-registers on port paths within 30 ps of the mean arrival. On ``clk``, run 44's clock check with
+registers on port paths within 30 ps of the mean arrival. On ``clk``, run 48's clock check with
 extracted parasitics reads 344.2 ps of insertion, 68.1 ps of skew with the SRAM clock pins, and
-port registers up to 22.3 ps from the mean. ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
+port registers up to 21.6 ps from the mean of 325.9 ps (run 44: 22.3 ps). ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
 
 The registers of the west-east links were timed on run 44's netlist and extracted parasitics
 with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
@@ -176,22 +177,22 @@ much, and the row check below includes that difference.
 -------------
 
 Each corner has a late view for setup (``crf_SS.lib``) and an early view for hold
-(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 44 every arc of
-both views lies within 0.3 ps of the macro's extracted timing at SS, TT and FF (view check, limit
+(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 48 every arc of
+both views lies within 10 ps of the macro's extracted timing (within 0.3 ps in run 44) at SS, TT and FF (view check, limit
 10 ps). The row check joins two instances east to west, drives both clock pins from one port with
 no wire between them, and times every link with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. Its worst slack on each link is listed below.
 
-.. table:: Two abutted instances timed with run 44's views (ps)
+.. table:: Two abutted instances timed with run 48's views (ps)
 
    ====================== ===== ============ =========== ============ ===========
    Link                   Bits  Setup, SS    Hold, SS    Setup, FF    Hold, FF
    ====================== ===== ============ =========== ============ ===========
    ``pass_*_data``        256   799.4        156.2       1,014.0      69.7
    ``pass_*_tag``         15    875.8        182.5       1,043.6      81.9
-   ``pass_*_valid``       1     769.3        282.7       977.7        156.2
+   ``pass_*_valid``       1     770.0        282.3       978.1        155.9
    ``ring_*_addr``        4     9,198.7      216.6       9,528.7      139.3
-   ``ring_*_data``        32    9,517.1      240.6       9,690.6      145.5
+   ``ring_*_data``        32    9,517.1      241.3       9,690.6      145.5
    ``ring_*_hop``         8     9,081.2      272.4       9,475.2      154.9
    ``ring_*_valid``       1     9,333.6      224.8       9,587.9      148.5
    ``ring_*_write``       1     9,373.1      197.0       9,609.0      125.2
@@ -270,10 +271,10 @@ The load-store and ray-intersection unit on the south edge must follow these rul
 ======
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, each stitched by placement
-within its clock domain. The chains of run 44 are listed
+within its clock domain. The chains of run 48 are listed
 below, as the scan shift simulation of its routed netlist traced and measured them.
 
-.. table:: Scan chains, run 44
+.. table:: Scan chains, run 48
 
    ========= ============ ========= ===============================================
    Chain     Clock        Flops     Output
@@ -350,22 +351,24 @@ below.
 ``make view-check`` compares each Liberty view with the macro's extracted timing, and
 ``make row-check`` times the two-instance row of section 2.2. ``make publish-views`` copies the LEF
 abstract and the six Liberty views to ``views/``, and ``signoff`` confirms that a build gives the
-committed ones again. The times of run 41, at the pinned 8 threads, are listed below.
+committed ones again. The times of run 48, at the pinned 8 threads beside other runs for its first
+two hours, are listed below, read from its stage logs and file times.
 
-.. table:: Build times, run 41
+.. table:: Build times, run 48
 
    ======================================================= ==================
    Step                                                    Time
    ======================================================= ==================
+   Synthesis                                               2 min
    Floorplan, placement and clock tree                     22 min
-   Global route                                            16 min
-   Repair at global route and detailed route               2 h 30 min
+   Global route and its repair                             12 min
+   Detailed route                                          2 h 11 min
+   ECO on the routed database, with its route              1 h 3 min
    Fill, final report and GDS                              4 min
-   ``signoff run``, with the own checks beside it          22 min
-   ``make views`` (SS, TT, FF and abstract), within that   15 min
-   ``make view-check``, within that                        2 min
+   ``make views`` (SS, TT, FF and abstract)                9 min
+   ``signoff run``, with the own checks beside it          18 min
+   ``make view-check``, within that                        3 min
    ``make row-check``, within that                         under 1 min
    ======================================================= ==================
 
-Run 41's synthesis was not timed in its own session. In run 40 it took 8 minutes, so a clean
-``make signoff`` takes about 3 h 45 min.
+The whole ``make signoff`` took 4 h 20 min.

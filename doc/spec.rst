@@ -221,15 +221,18 @@ latest. The SRAM taps aim 40 ps ahead of the register arrival, because the SRAM 
 60 ps of hold at FF while the SRAM paths have over 500 ps of setup to spare. A tap's long wire down
 its column is the least certain of the tree's estimates, so the repair at global route trims each
 tap towards that aim with delay buffers in front of it, and the ECO trims it again on the extracted
-wires. The ECO also trims the collector and lane result leaves: a leaf that arrives early by at
-least half a buffer's delay gets a copy of its driver in front of the driver, which loads the
-parent net as the driver did. Routed, before the ECO, run 44 (as run 41) reads 33.6 ps between
-the collector and lane result registers; the branch trim takes it to 27.4 ps on the extracted
-clock, and after the ECO's route the clock check reads 344.2 ps of insertion, 68.1 ps of skew,
-port registers within 22.3 ps of the mean at SS, and 26.2 ps between the collector and lane
-result registers, a miss of the 20 ps budget. The trim leaves a leaf that is short by less than
-half a buffer (25 ps a copy), and neither a smaller driver, a BUFx2 ahead, nor threshold swaps of
-the leaf drivers (run 43) did better.
+wires. The ECO then takes the collector and lane result leaves to the budget. It first swaps
+their clock buffers to threshold twins, while every net still has its extracted parasitics:
+each leaf driver, and each buffer whose whole subtree ends at such leaves, largest subtree first,
+takes the faster twin when its subtree arrives late and the slower one when it arrives early. A
+twin has the same footprint and pins, so the routed wires stay. A leaf that is still early by at
+least half a buffer's delay then gets a copy of its driver in front of the driver, which loads
+the parent net as the driver did. Routed, before the ECO, run 48 (as runs 41 and 44) reads
+33.6 ps between the collector and lane result registers; 37 swaps take it to 14.5 ps on the
+extracted clock, no copy is needed, and after the ECO's route the clock check reads 344.2 ps of
+insertion, 68.1 ps of skew, port registers within 21.6 ps of the mean at SS, and 14.4 ps
+between the collector and lane result registers. The driver copies alone had reached 27.4 ps
+(26.2 ps routed, run 44), and neither a smaller driver nor a BUFx2 ahead did better. The collector to lane result budget is met.
 
 The tree is balanced on placement estimates with clock wires taken on M5, and it is judged again
 on the global routes, where its nets share the tracks with the signals. The trunk's repeaters keep
@@ -379,8 +382,8 @@ pdngen cut the straps only just beside them, the pins' wires could not leave on 
 258 markers after the tenth detailed-route iteration of run 40 lay at the five strap pairs over
 that field. A temporary obstruction over each group of those pins therefore ends the straps
 there 2.16 um above the edge, and the layout check holds them to it (``routing/south_pin_clear``).
-Sign-off's IR check reads 1.38% (8.7 mV) on this grid in run 41, as on the grid before the change
-in run 36.
+Sign-off's IR check reads 1.38% (8.7 mV) on this grid in runs 41 and 44, as on the grid before the
+change in run 36.
 
 8.4 Routing budget
 ------------------

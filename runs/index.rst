@@ -186,6 +186,10 @@ included. A dash means that the stage did not reach that figure.
                              (stopped at
                              iteration
                              1)
+   48    d8b22d1   base      6_final     +14.1      0         +8.5      0         0       21,053
+                             (signoff,
+                             ECO with
+                             swaps)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -313,3 +317,7 @@ Records:
   a copy of run 44's routed database, ORFS's own stage targets at 6 threads; its figures are the
   ECO's before its repair, and DRC is the ECO router's count after iteration 0, before a memory
   guard stopped it.
+- Run 48: floorplan-candidates.rst, section 33. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
+  a clean clone of ``18f40a6`` from an empty build at the pinned 8 threads, the ECO with its
+  threshold swaps first; the release run on its database, with its views, follows in the same
+  section. The 6_final row gives ``signoff``'s slack figures; DRC is the router's count.

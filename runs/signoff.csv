@@ -2,16 +2,16 @@ name,figure,value
 crf,bench_compact_issue_interval_pct,100
 crf,bench_cycles,5483
 crf,bench_full_issue_interval_pct,100
-crf,cell_area_um2,8553.6
+crf,cell_area_um2,8551.94
 crf,core_area_um2,28509.1
 crf,die_area_um2,29288.8
 crf,excepted_endpoints,27190
 crf,exceptions,20
-crf,hold_slack_ns,0.007873
+crf,hold_slack_ns,0.00851
 crf,max_delays_ns,1.25
 crf,period_ns,1.25
-crf,power_mw,50.4931
-crf,setup_slack_ns,0.014892
+crf,power_mw,50.5088
+crf,setup_slack_ns,0.01408
 crf,synth_cells,52032
 crf,timed_endpoints,49885
-crf,wire_length_um,881569
+crf,wire_length_um,881600

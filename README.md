@@ -9,22 +9,22 @@ and shift operations, and merges the results back into thread order. A 512-bit e
 return path and a register ring pass through from west to east, so that four instances abut in a
 row.
 
-![crf routed (run 44): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run44_routed.png)
+![crf routed (run 48): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run48_routed.png)
 
-Run 44 is release 1.0's run: `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of
-`47c7338` from an empty build, at the pinned 8 threads (`runs/floorplan-candidates.rst`, section
-31). It routed to zero violations, and the ECO on the routed database repaired the last setup,
-hold and slew misses and routed its changes to zero violations. `signoff run` on its database
-passes slack (setup +14.9 ps at SS), electrical, clocks, routing, DRC, LVS, IR drop and power.
+Run 48 is the run of release 1.1: `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of
+`18f40a6` from an empty build, at the pinned 8 threads (`runs/floorplan-candidates.rst`, sections
+32 and 33). It routed to zero violations, and the ECO on the routed database swapped 37 clock
+buffers of the EX branch to their threshold twins, repaired the last setup, hold and slew misses
+and routed its changes to zero violations. Every own check passes on it, the collector to lane
+result skew too (14.4 ps against 20 ps). Its `signoff run` passed every check except rebuilt,
+which compared the views committed at `18f40a6` (run 44's) with run 48's: the ECO's hold
+buffers differ, and 64 to 76 entries of each Liberty view moved by more than 1%. With run 48's
+views committed, `signoff run --release` on the same database gives <RELEASE>
+(`runs/floorplan-candidates.rst`, section 33). Release 1.1 is that database and the commit
+tagged `v1.1`; `signoff/pending` is empty.
 
-The design is not signed off against the whole specification: the own clock check misses the
-collector to lane result skew, 26.2 ps against 20 ps, after three different attempts (a copy of
-the driver ahead of early leaves, a smaller driver or BUFx2 ahead, and threshold swaps of the
-leaf drivers). That row stays open in `signoff/pending` (`own:clock-check:branch`). Every other
-own check passes. On run 44's database, after the commit that publishes its views and record (`2a9804a`), `signoff
-run -j 7` gives SIGNOFF PASS (29 passed), and `signoff run --release` gives SIGNOFF PASS too
-(`runs/floorplan-candidates.rst`, section 31). Release 1.0 is that database and the commit tagged
-`v1.0`, with the skew miss above listed.
+Release 1.0 (`v1.0`, `bf1c352`, run 44's database) left the collector to lane result skew open at
+26.2 ps.
 
 The RTL is frozen at `d8b22d1`, with the outline that the 48% derivation gave: a die of 242.136
 by 120.960 um (29,288.8 um2) and a core of 239.976 by 118.800 um. The flow uses the paired column
@@ -41,30 +41,30 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +14.9 ps in `signoff`'s slack check on the routed design after the ECO, extracted parasitics, every endpoint met (TNS 0). Before the ECO -1.8 ps on 1 of 28,483 endpoints (run 41 and run 44 alike) | run 44 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +14.1 ps in `signoff`'s slack check on the routed design after the ECO, extracted parasitics, every endpoint met (TNS 0). Before the ECO -1.8 ps on 1 of 28,483 endpoints (runs 41, 44 and 48 alike) | run 48 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +7.9 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 73 hold buffers | run 44 |
-| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,172 placed cells in the routed design, taps and fill excluded | runs 11 and 44 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +8.5 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 71 hold buffers | run 48 |
+| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,165 placed cells in the routed design, taps and fill excluded | runs 11 and 48 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
 | Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
 | Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.95% by that rule with the placed taps, 49.29% over the paired plan's own free core (run 40) | runs 11 and 40 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, and the ECO's route 0 after 10; 881,570 um of wire | run 44 |
-| SLVT share | at most 35% of cells | 14.47% of 60,172 cells in the routed design | run 44 |
-| Clock insertion delay | 350 ps at SS | 344.2 ps routed, extracted (SRAM clock pins from 276.1 ps) | run 44 |
-| Clock skew, SRAMs included | 80 ps at SS | 68.1 ps over 8,520 sinks, routed, extracted | run 44 |
-| Port registers from the mean arrival | within 30 ps | 22.3 ps, 0 of 2,239 over | run 44 |
-| Collector to lane result skew | under 20 ps | 26.2 ps routed after the ECO (means 332.8 and 334.2 ps), a miss; 33.6 ps before the ECO's branch trim | run 44 |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%) on the worse rail in `signoff`'s ir check, every M7 strap an ideal supply | run 44 |
-| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF within 0.3 ps of the extracted timing (view-check passes); committed under `views/` | run 44 |
-| Two-instance row at SS and FF | setup and hold met | met with run 44's views: worst setup 769.3 ps at SS and 977.7 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 44 |
-| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 44 |
-| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 44 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 44, CI |
-| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 44, CI |
-| Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.493`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 44 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, in `signoff run` and in `signoff run --release` on run 44's database; antenna N/A (no rules in the kit). The first `signoff run` inside `make signoff` gave SIGNOFF FAIL only on run 41's stale pending rows for slack and electrical and on rebuilt, which ran before the views were built (`make signoff` builds them first from `2a9804a`) | run 44 |
+| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, and the ECO's route 0 after 8; 881,600 um of wire | run 48 |
+| SLVT share | at most 35% of cells | 14.51% of 60,165 cells in the routed design (layout-check's count) | run 48 |
+| Clock insertion delay | 350 ps at SS | 344.2 ps routed, extracted (SRAM clock pins from 276.1 ps) | run 48 |
+| Clock skew, SRAMs included | 80 ps at SS | 68.1 ps over 8,520 sinks, routed, extracted | run 48 |
+| Port registers from the mean arrival | within 30 ps | 21.6 ps, 0 of 2,239 over | run 48 |
+| Collector to lane result skew | under 20 ps | 14.4 ps routed after the ECO (means 329.4 and 332.1 ps); 33.6 ps before the ECO's threshold swaps, 14.5 ps after them on the extracted clock | run 48 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%) on the worse rail in `signoff`'s ir check, every M7 strap an ideal supply | run 48 |
+| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF, every arc within 10 ps of the extracted timing (view-check passes); committed under `views/` | run 48 |
+| Two-instance row at SS and FF | setup and hold met | met with run 48's views: worst setup 770.0 ps at SS and 978.1 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 48 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 48 |
+| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 48 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 48, CI |
+| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 48, CI |
+| Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.509`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 48 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | <FULLSIGNOFF> | run 48 |
 
 ## Test command
 
@@ -106,7 +106,7 @@ thread count: run 17's synthesis, floorplan, placement and clock tree, made with
 and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
 global routing and everything after it with 12 (`make signoff NUM_CORES=12`), run 29 its
 route stage with 12, and run 36 its route stage, fill, final report and GDS with 12 and its
-`signoff run` with `-j 4`. Runs 40, 41 and 44 ran every stage with the pinned 8. `make signoff` runs
+`signoff run` with `-j 4`. Runs 40, 41, 44 and 48 ran every stage with the pinned 8. `make signoff` runs
 `signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
 checks, and prints its log when both are done.
 
@@ -124,35 +124,31 @@ checks, and prints its log when both are done.
 | `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the LEF abstract and the Liberty views at SS, TT and FF (late and early) of run 44, generated by `make views` and copied by `make publish-views`; `signoff` confirms that a build gives them again |
+| `views/` | the LEF abstract and the Liberty views at SS, TT and FF (late and early) of run 48, generated by `make views` and copied by `make publish-views`; `signoff` confirms that a build gives them again |
 
 ## Open items
 
-- Not signed off, and release 1.0 not made. Run 41's `signoff run` leaves slack (setup -1.8 ps on
-  one endpoint) and electrical (37 slew pins at SS) open under `signoff/pending`, and its
-  clock-check fails on the collector to lane result skew. `signoff run --release` has not run,
-  and no `v1.0` tag exists. The views in `views/` are run 41's, listed as `[[rebuilt]]`.
-- Run 41 was routed from the build of `95d3864`'s clean clone. Its stage inputs equal `01e4963`'s.
-  `859d0b2` changes `flow/route.mk`, an input of the route stage, in its ECO settings only, so
-  a build of the present flow runs the route stage again. A clean `make signoff` of the
-  present commit has not run.
-- The ECO on the routed database is off (`CRF_ECO ?= 0`). On run 41's database its repair ran
-  through (95 cells), since setup repair no longer removes buffers: GRT-0703 comes only from a
-  buffer removal inside the incremental global route. Its detailed route then stopped with
-  DRT-1231 (no access point) at `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE`, in three
-  tries (run 42, `runs/floorplan-candidates.rst`, section 29). Neither that flop, its net nor
-  its neighbours had changed. A second router pass in the same session starts without wires.
-  From the ECO's database before routing, a route in a session of its own stops the same way,
-  and with only that net unrouted it reaches zero violations after nine iterations (37 min).
-  That database was not taken on to sign-off. The flow has no step that finds such nets ahead of the
-  router.
-- Collector to lane result skew: 33.6 ps routed against 20 ps. Each leaf net is within 1.7 ps,
-  but the tree builder balances each operand gate's subtree apart. The ECO's branch trim (a copy
-  of the driver ahead of an early leaf) brings it to 27.4 ps, since a leaf short by less than
-  half a buffer is left. It runs only in the ECO, which is off. A finer step (a smaller driver, or
-  a BUFx2 ahead) unloaded the parent net and made the siblings earlier on run 41's repaired
-  global route.
-- Hold at FF is +0.4 ps routed. The flow repairs hold to 10 ps at global route, and a larger
+- The ECO's router stops with DRT-1231 (a pin without access point) at
+  `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE` on a net that the ECO does not change
+  (`scan_en_tree_0_0_3_2_2_net`), in runs 42, 43, 44, 47 and 48. The ECO finds such nets with
+  probe routes, one router iteration each in a session of its own (about 13 minutes and 21 GB
+  at 7 threads), and drops their wires before its own route. Why the router finds no access
+  point on that net's existing wires is not traced.
+- The ECO's threshold swaps must come before any edit by the resizer in its session: once
+  `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
+  and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
+  swaps therefore run first, and the parasitics are set up again after them, because the
+  resizer's next edit otherwise stops with EST-0104 (run 47's first try).
+- The clock tree builder balances each operand gate's subtree of the collector and lane result
+  registers on its own, so whole subtrees arrive apart (33.6 ps routed before the ECO, each leaf
+  net within 1.7 ps). The ECO's threshold swaps correct that after routing; the tree itself is
+  not built to the 20 ps budget.
+- Release 1.1's `make signoff` (run 48) gave SIGNOFF FAIL on rebuilt alone, because the
+  commit that it built still held run 44's views; run 48's views are committed after it. A clean
+  `make signoff` of the commit that holds them has not run. Its flow inputs equal `18f40a6`'s, so
+  its build is run 48's build.
+- Hold at FF is +8.5 ps after the ECO (run 48). The ECO repairs hold to a 10 ps margin on its
+  own extraction before its route; the flow repairs hold to 10 ps at global route, and a larger
   margin there buffers thousands of scan inputs (6,306 buffers at 20 ps, first router iteration
   126,674 against 59,182, run 40).
 - Starting utilization: the outline was sized for 48% (47.95% by that rule with the real taps).
