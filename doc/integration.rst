@@ -22,8 +22,7 @@ routed database, which also swaps the EX branch's clock buffers to their thresho
 record of the floorplan candidates, sections 32 and 33). Every own check passes on it, and
 ``signoff run --release`` on its database with its views committed gives the verdict that the
 README quotes. The views in ``views/`` are run 48's, and the pin tables of section 1 are read from
-its abstract, which has the same pins as run 40's. The clock arrivals at the link registers are
-run 44's: ``make link-arrivals`` did not run on run 48. Where a figure was not measured, the text
+its abstract, which has the same pins as run 40's. Where a figure was not measured, the text
 says so.
 
 1 Abutment
@@ -129,9 +128,9 @@ grid. The static IR drop budget of 3% per rail is shared between the levels. The
 (12.6 mV at 0.63 V) at SS with each SRAM taken at 2 mW, and the chip's M8 and M9 grid keeps the
 remaining 1% (6.3 mV). The macro's figure takes every M7 strap as an ideal supply over its whole
 length, so the 6.3 mV holds from the chip's supply to any point of these pins. At the power of
-section 5 (50.5 mW in run 44) an instance draws 80 mA at 0.63 V.
+section 5 (50.5 mW in run 48) an instance draws 80 mA at 0.63 V.
 
-In run 44, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
+In run 48, as in run 44, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
 power of section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
 
 2 Clocks
@@ -151,12 +150,12 @@ registers on port paths within 30 ps of the mean arrival. On ``clk``, run 48's c
 extracted parasitics reads 344.2 ps of insertion, 68.1 ps of skew with the SRAM clock pins, and
 port registers up to 21.6 ps from the mean of 325.9 ps (run 44: 22.3 ps). ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
 
-The registers of the west-east links were timed on run 44's netlist and extracted parasitics
+The registers of the west-east links were timed on run 48's netlist and extracted parasitics
 with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
 arrivals from the pin are listed below. The latest arrival includes the 5% late derate and the
 earliest the 5% early derate.
 
-.. table:: Clock arrival at the link registers, run 44 (ps)
+.. table:: Clock arrival at the link registers, run 48 (ps)
 
    ================================== ======= ================ ================ ================
    Registers                          Count   Latest at SS     Latest at FF     Earliest at FF
@@ -168,7 +167,7 @@ earliest the 5% early derate.
    clock pin
    ================================== ======= ================ ================ ================
 
-The mean latest arrival over every ``clk`` sink is 326.5 ps at SS and 196.4 ps at FF. On average
+The mean latest arrival over every ``clk`` sink is 325.9 ps at SS and 196.2 ps at FF. On average
 the east pass-through registers are clocked 11 ps (SS) and 7 ps (FF) before the west ones of the
 same instance, so a link's capture register is clocked later than its launch register by that
 much, and the row check below includes that difference.
@@ -294,18 +293,18 @@ clock gates are open while ``scan_en`` is high, and the reset pins act directly 
 shift simulation held both resets high. The port budgets in shift mode are the functional shares
 of the 10 ns period: 3.5 ns west and east, 4.5 ns north (``scan_in`` and ``scan_out`` included)
 and 5.0 ns south, from the mean clock arrival, with 0 ns minimum delays. In functional use
-``scan_en`` and ``scan_mode`` are low. In run 44, shift mode meets setup at every corner (667.7 ps
-at SS) and hold at every corner (+7.9 ps at FF, the same figure as the functional mode).
+``scan_en`` and ``scan_mode`` are low. In run 48, shift mode meets setup at every corner (667.6 ps
+at SS) and hold at every corner (+8.5 ps at FF, the same figure as the functional mode).
 
 5 Power
 =======
 
-Sign-off's power check reports 50.5 mW at SS in run 44, on the routed netlist with extracted
-parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.1 nJ). The
+Sign-off's power check reports 50.5 mW at SS in run 48, on the routed netlist with extracted
+parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.2 nJ). The
 SRAMs' views are typical only, so their share is an estimate. The check also adds the 2 mW that
 the IR budget takes for each SRAM to the power of its view. The parts are listed below.
 
-.. table:: Power on the workload at SS, run 44
+.. table:: Power on the workload at SS, run 48
 
    ========================================== ========= ==========================================
    Part                                       mW        Source

@@ -146,7 +146,8 @@ checks, and prints its log when both are done.
 - Release 1.1's `make signoff` (run 48) gave SIGNOFF FAIL on rebuilt alone, because the
   commit that it built still held run 44's views; run 48's views are committed after it. A clean
   `make signoff` of the commit that holds them has not run. Its flow inputs equal `18f40a6`'s, so
-  its build is run 48's build.
+  a clean build of it is expected to repeat run 48's (runs 41, 44 and 48 repeated every stage up
+  to the detailed route exactly).
 - Hold at FF is +8.5 ps after the ECO (run 48). The ECO repairs hold to a 10 ps margin on its
   own extraction before its route; the flow repairs hold to 10 ps at global route, and a larger
   margin there buffers thousands of scan inputs (6,306 buffers at 20 ps, first router iteration
@@ -196,7 +197,7 @@ checks, and prints its log when both are done.
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
   20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44 and in 1,182 s on `18f40a6` beside run 48, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
