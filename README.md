@@ -19,9 +19,11 @@ and routed its changes to zero violations. Every own check passes on it, the col
 result skew too (14.4 ps against 20 ps). Its `signoff run` passed every check except rebuilt,
 which compared the views committed at `18f40a6` (run 44's) with run 48's: the ECO's hold
 buffers differ, and 64 to 76 entries of each Liberty view moved by more than 1%. With run 48's
-views committed, `signoff run --release` on the same database gives <RELEASE>
-(`runs/floorplan-candidates.rst`, section 33). Release 1.1 is that database and the commit
-tagged `v1.1`; `signoff/pending` is empty.
+views committed, `signoff run --release` on the same database gives SIGNOFF PASS (29 passed;
+`runs/floorplan-candidates.rst`, section 33). Release 1.1 is that database and the commit
+tagged `v1.1`; `signoff/pending` is empty. The design is signed off by that release run and
+every own check; a single `make signoff` that gives SIGNOFF PASS from a clean checkout of the
+commit with run 48's views has not run (see the open items).
 
 Release 1.0 (`v1.0`, `bf1c352`, run 44's database) left the collector to lane result skew open at
 26.2 ps.
@@ -64,7 +66,7 @@ rests on the kit's typical-only SRAM view.
 | Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 48, CI |
 | Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 48, CI |
 | Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.509`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 48 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | <FULLSIGNOFF> | run 48 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, in `signoff run --release` on run 48's database with its views; antenna N/A (no rules in the kit). `make signoff` itself gave SIGNOFF FAIL on rebuilt alone (27 passed), against run 44's views committed at `18f40a6` | run 48 |
 
 ## Test command
 
