@@ -337,3 +337,12 @@ extracted parasitics:
   insertion 344.2 ps, skew 68.1 ps and port registers 21.6 ps. Run 43's swaps had been judged on
   nets that had lost their extracted wires after an ``insert_buffer`` in the same session
   (traced in section 32).
+
+Section 34 of the same record traces the ECO router's DRT-1231 on run 44's and run 48's routed
+databases (no new run):
+
+- F6: the stop that the probe routes work around comes from the net's existing wire, split with a
+  truncated end on the SE pin's M2 bar at a boundary of the router's first-iteration worker boxes,
+  with all of the pin's access points on the other side. ``scripts/access_trace.py`` lists exactly
+  that pin on both databases. The probes stay in the flow; no run has routed the ECO with the
+  trace in their place.

@@ -122,7 +122,7 @@ checks, and prints its log when both are done.
 | `tests/` | pytest tests of the models, `tests/cases/` with generated and typed test inputs, `tests/xcheck/` |
 | `constraints/` | SDC by mode (`func`, `shift`), and the SDC from which the Liberty views are written |
 | `flow/` | ORFS configuration by stage and the project's floorplan, pin, power-grid, scan, clock-tree, global-route and report hooks |
-| `scripts/` | the project's own checks, the views and the layout picture |
+| `scripts/` | the project's own checks, the views, the layout picture and traces (`access_trace.py`) |
 | `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -132,10 +132,15 @@ checks, and prints its log when both are done.
 
 - The ECO's router stops with DRT-1231 (a pin without access point) at
   `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE` on a net that the ECO does not change
-  (`scan_en_tree_0_0_3_2_2_net`), in runs 42, 43, 44, 47 and 48. The ECO finds such nets with
+  (`scan_en_tree_0_0_3_2_2_net`), in runs 42, 43, 44, 47 and 48. The cause is traced
+  (`runs/floorplan-candidates.rst`, section 34): the net's wire is split, with a truncated end,
+  at x = 103.740 um on the pin's own M2 bar, a boundary of the router's first-iteration worker
+  boxes, and all of the pin's access points lie east of it, so the worker west of the boundary
+  takes in the pin and finds no access point in its box. `scripts/access_trace.py` lists such
+  pins on a routed database and lists exactly this one on run 48's. The flow still finds them by
   probe routes, one router iteration each in a session of its own (about 13 minutes and 21 GB
-  at 7 threads), and drops their wires before its own route. Why the router finds no access
-  point on that net's existing wires is not traced.
+  at 7 threads), and drops their wires before its own route; the trace has not replaced the
+  probes in a run.
 - The ECO's threshold swaps must come before any edit by the resizer in its session: once
   `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
   and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
