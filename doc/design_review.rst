@@ -346,3 +346,7 @@ databases (no new run):
   with all of the pin's access points on the other side. ``scripts/access_trace.py`` lists exactly
   that pin on both databases. The probes stay in the flow; no run has routed the ECO with the
   trace in their place.
+
+Run 49 (section 35 of the same record) is ``make signoff`` from a clean checkout of ``c16c8d9``
+(``v1.1``): SIGNOFF PASS, every own check passing, with run 48's outputs and figures. It settles
+what F1 to F9 left to a single clean run.

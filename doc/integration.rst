@@ -21,7 +21,9 @@ with the paired column plan, routed to zero violations and repaired by the scrip
 routed database, which also swaps the EX branch's clock buffers to their threshold twins (runs
 record of the floorplan candidates, sections 32 and 33). Every own check passes on it, and
 ``signoff run --release`` on its database with its views committed gives the verdict that the
-README quotes. The views in ``views/`` are run 48's, and the pin tables of section 1 are read from
+README quotes. Run 49, ``make signoff`` of the commit tagged ``v1.1`` from a clean checkout,
+gave SIGNOFF PASS and repeated run 48's netlist, parasitics, views and figures exactly. The
+views in ``views/`` are run 48's, and the pin tables of section 1 are read from
 its abstract, which has the same pins as run 40's. Where a figure was not measured, the text
 says so.
 
@@ -370,4 +372,5 @@ two hours, are listed below, read from its stage logs and file times.
    ``make row-check``, within that                         under 1 min
    ======================================================= ==================
 
-The whole ``make signoff`` took 4 h 20 min.
+The whole ``make signoff`` took 4 h 20 min. Run 49 took 5 h 20 min for the same work on a slower machine (global route 23 min,
+detailed route 2 h 28 min, ECO 1 h 16 min).

@@ -190,6 +190,10 @@ included. A dash means that the stage did not reach that figure.
                              (signoff,
                              ECO with
                              swaps)
+   49    d8b22d1   base      6_final     +14.1      0         +8.5      0         0       21,053
+                             (signoff of
+                             v1.1, as
+                             run 48)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -321,3 +325,6 @@ Records:
   a clean clone of ``18f40a6`` from an empty build at the pinned 8 threads, the ECO with its
   threshold swaps first; the release run on its database, with its views, follows in the same
   section. The 6_final row gives ``signoff``'s slack figures; DRC is the router's count.
+- Run 49: floorplan-candidates.rst, section 35. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
+  a clean clone of ``c16c8d9`` (``v1.1``) from an empty build at the pinned 8 threads: SIGNOFF
+  PASS, with every output and figure the same as run 48's. DRC is the router's count.

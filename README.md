@@ -11,19 +11,18 @@ row.
 
 ![crf routed (run 48): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run48_routed.png)
 
-Run 48 is the run of release 1.1: `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of
-`18f40a6` from an empty build, at the pinned 8 threads (`runs/floorplan-candidates.rst`, sections
-32 and 33). It routed to zero violations, and the ECO on the routed database swapped 37 clock
-buffers of the EX branch to their threshold twins, repaired the last setup, hold and slew misses
-and routed its changes to zero violations. Every own check passes on it, the collector to lane
-result skew too (14.4 ps against 20 ps). Its `signoff run` passed every check except rebuilt,
-which compared the views committed at `18f40a6` (run 44's) with run 48's: the ECO's hold
-buffers differ, and 64 to 76 entries of each Liberty view moved by more than 1%. With run 48's
-views committed, `signoff run --release` on the same database gives SIGNOFF PASS (29 passed;
-`runs/floorplan-candidates.rst`, section 33). Release 1.1 is that database and the commit
-tagged `v1.1`; `signoff/pending` is empty. The design is signed off by that release run and
-every own check; a single `make signoff` that gives SIGNOFF PASS from a clean checkout of the
-commit with run 48's views has not run (see the open items).
+Release 1.1 is the commit tagged `v1.1` (`c16c8d9`). Run 49 is its sign-off run:
+`make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of `c16c8d9` from an empty build, at
+the pinned 8 threads, gave **SIGNOFF PASS** (28 passed; lock, frozen, antenna, levels, faults and
+record not applicable) and every own check passed (`runs/floorplan-candidates.rst`, section 35).
+It repeated run 48 (`18f40a6`, the same flow inputs; sections 32 and 33) stage for stage: the same
+routed netlist, DEF and SPEF, the same views, byte for byte the committed ones, and the same
+figures. The design routed to zero violations, and the ECO on the routed database swapped 37
+clock buffers of the EX branch to their threshold twins, repaired the last setup, hold and slew
+misses and routed its changes to zero violations; the collector to lane result skew is 14.4 ps
+against 20 ps. `signoff run --release` passed on run 48's database with these views (29 passed,
+section 33) and on run 49's own database (29 passed, section 35). `signoff/pending`
+is empty. The figures below name run 48, whose outputs run 49 repeated exactly.
 
 Release 1.0 (`v1.0`, `bf1c352`, run 44's database) left the collector to lane result skew open at
 26.2 ps.
@@ -66,7 +65,7 @@ rests on the kit's typical-only SRAM view.
 | Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 48, CI |
 | Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 48, CI |
 | Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.509`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 48 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, in `signoff run --release` on run 48's database with its views; antenna N/A (no rules in the kit). `make signoff` itself gave SIGNOFF FAIL on rebuilt alone (27 passed), against run 44's views committed at `18f40a6` | run 48 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of `v1.1` (`c16c8d9`) from a clean checkout, 28 checks passing, rebuilt included; `signoff run --release` on run 49's database, 29 passing (and on run 48's); antenna N/A (no rules in the kit) | runs 49 and 48 |
 
 ## Test command
 
@@ -150,11 +149,6 @@ checks, and prints its log when both are done.
   registers on its own, so whole subtrees arrive apart (33.6 ps routed before the ECO, each leaf
   net within 1.7 ps). The ECO's threshold swaps correct that after routing; the tree itself is
   not built to the 20 ps budget.
-- Release 1.1's `make signoff` (run 48) gave SIGNOFF FAIL on rebuilt alone, because the
-  commit that it built still held run 44's views; run 48's views are committed after it. A clean
-  `make signoff` of the commit that holds them has not run. Its flow inputs equal `18f40a6`'s, so
-  a clean build of it is expected to repeat run 48's (runs 41, 44 and 48 repeated every stage up
-  to the detailed route exactly).
 - Hold at FF is +8.5 ps after the ECO (run 48). The ECO repairs hold to a 10 ps margin on its
   own extraction before its route; the flow repairs hold to 10 ps at global route, and a larger
   margin there buffers thousands of scan inputs (6,306 buffers at 20 ps, first router iteration
