@@ -154,16 +154,20 @@ class IssueModel:
                 candidate.discarded = True
                 candidate = None
 
-            # Issue, a writeback first once it has waited four cycles
+            # Issue, a writeback first once it has waited four cycles. From then on no
+            # instruction issues and no pre-read starts until it has issued, unless the head
+            # already holds pre-read operands: that instruction goes first.
             inst = instructions[next_inst] if next_inst < len(instructions) else None
             status, prereads = self._instruction_status(inst, cycle)
             if status in ("clash", "preread"):
                 self.counters.add("stalls", 1)
             writeback_can = (candidate is not None
                              and self._writeback_can_issue(candidate.request, cycle))
-            aged = writeback_can and cycle - candidate.available >= WB_PRIORITY_WAIT
+            first = (candidate is not None and self._awaited(candidate.request)
+                     and not self.preread
+                     and cycle - candidate.available >= WB_PRIORITY_WAIT)
 
-            if status == "issued" and not aged:
+            if status == "issued" and not first:
                 self._issue_instruction(inst, instruction_kind(inst), cycle)
                 issue[next_inst] = cycle
                 next_inst += 1
@@ -172,7 +176,7 @@ class IssueModel:
                 self._issue_writeback(candidate.request, cycle)
                 wb_issue[candidate.index] = cycle
                 candidate.issued = cycle
-            elif status == "preread":
+            elif status == "preread" and not first:
                 self.preread.update(prereads)
 
             # Export port

@@ -200,9 +200,11 @@ module crf_inst_buffer
 
   // Ready looks one cycle ahead, so it falls one cycle after the drain starts and rises in the
   // cycle after the change is applied. The input register and both entries make three places.
+  // In a reset cycle it looks at neither the drain nor the entries, which the reset clears, so it
+  // is high in the first cycle after the reset.
   always_ff @(posedge clk) begin
-    inst_ready <= !reset_early && !(cfg_drain && !cfg_apply)
-                  && !(next_arrival && next_valid0 && next_valid1);
+    inst_ready <= !reset_early && (reset || (!(cfg_drain && !cfg_apply)
+                                             && !(next_arrival && next_valid0 && next_valid1)));
   end
 
   // --------------------------------------------------------------------------

@@ -266,6 +266,7 @@ module crf_issue
   logic conflict_hold;
   logic preread_can;
   logic wb_can;
+  logic wb_first;
   logic inst_go;
   logic wb_go;
   logic preread_go;
@@ -282,10 +283,14 @@ module crf_issue
                          && !cand_clash;
   assign wb_discard    = cand_valid && cand_alone && !cand_awaits && !cfg_apply;
 
-  // Aged writeback first
-  assign inst_go    = inst_can && !(wb_can && cand_aged);
+  // Aged writeback first. Once a matched writeback has waited four cycles, no instruction issues
+  // and no pre-read starts until it has issued, so the lanes, the schedule and a clash of its
+  // partial halves drain within a few cycles. An instruction that already holds pre-read operands
+  // still issues first, and the writeback waits for it (wb_can requires no held operand).
+  assign wb_first   = cand_valid && cand_aged && cand_awaits && (held == '0);
+  assign inst_go    = inst_can && !wb_first;
   assign wb_go      = wb_can && !inst_go;
-  assign preread_go = preread_can && !wb_go;
+  assign preread_go = preread_can && !wb_go && !wb_first;
   assign read_go    = inst_go || preread_go;
 
   assign head_pop = inst_go;
