@@ -24,6 +24,7 @@ WB_PASSES          = 1
 EXPORT_VISIBLE     = 3
 WB_DATA_TAKEN      = 2
 WB_PRIORITY_WAIT   = 4
+WB_AGED_BOUND      = 7
 EXPORT_ENTRIES     = 4
 WRITEBACK_ENTRIES  = 2
 RESET_DELAY        = 2
@@ -156,7 +157,8 @@ class IssueModel:
 
             # Issue, a writeback first once it has waited four cycles. From then on no
             # instruction issues and no pre-read starts until it has issued, unless the head
-            # already holds pre-read operands: that instruction goes first.
+            # already holds pre-read operands: that instruction goes first. The writeback then
+            # issues within WB_AGED_BOUND cycles, whatever the stream.
             inst = instructions[next_inst] if next_inst < len(instructions) else None
             status, prereads = self._instruction_status(inst, cycle)
             if status in ("clash", "preread"):

@@ -2,6 +2,7 @@
 # test_model.py: Quinebaug-CRF reference and timing model tests
 # ============================================================================
 
+import random
 import subprocess
 import sys
 from fractions import Fraction
@@ -385,6 +386,88 @@ def test_writeback_waits_for_held_preread():
     assert result.issue == [0, 3]
     assert result.writeback_issue == [4]
     assert result.counters.stalls == 2
+
+
+@pytest.mark.parametrize("partial, stream_mask", [(0x0001, 0x00FF), (0x0100, 0xFF00)])
+def test_aged_writeback_beats_a_stream_into_its_half_bank(partial, stream_mask):
+    # Every operation writes the half of bank 0 that the writeback to r0 of warp 1 must read, one
+    # a cycle. Once aged, the writeback keeps the stream out until the writes have drained.
+    loads = [Instruction(Opcode.EXPORT_1, 1, reg, 3, 0, mask)
+             for reg, mask in ((0, partial), (1, 0xFFFF), (2, 0xFFFF))]
+    stream = [Instruction(Opcode.ADD, 0, 4 * (i % 8), 4 * (i % 8) + 1, 4 * (i % 8) + 2,
+                          stream_mask) for i in range(1500)]
+    requests = [WritebackRequest(1, 0, partial, offered=60),
+                WritebackRequest(1, 1, 0xFFFF, offered=61),
+                WritebackRequest(1, 2, 0xFFFF, offered=62)]
+    result = simulate(loads + stream, 8, writebacks=requests)
+    assert result.writeback_accept == [60, 61, 72]
+    assert result.writeback_issue == [69, 70, 74]
+    assert result.writeback_matched == [True, True, True]
+    assert result.issue[-1] == 1510
+
+
+def test_aged_writeback_waits_for_held_preread_at_most_the_bound():
+    # Four writes of bank 0 lo leave slot 1 busy for four cycles, so the operation that reads r16,
+    # r20 and the old value of r24 there pre-reads its high half first and issues six cycles
+    # after its first pre-read, over two passes. The partial writeback clashes until then, ages
+    # one cycle after the first pre-read and issues seven cycles after that.
+    load = Instruction(Opcode.EXPORT_1, 1, 0, 3, 0, 0xFFFF)
+    fillers = [Instruction(Opcode.ADD, 0, 7 + 4 * (i % 3), 1, 2, 0x00FF) for i in range(30)]
+    writers = [Instruction(Opcode.ADD, 0, 4 * i, 1, 2, 0x00FF) for i in range(4)]
+    head = Instruction(Opcode.ADD, 0, 24, 16, 20, 0xFF7F)
+    result = simulate([load] + fillers + writers + [head] + fillers[:5], 8,
+                      writebacks=[WritebackRequest(1, 0, 0x0001, offered=31)])
+    assert result.issue[31:36] == [31, 32, 33, 34, 41]
+    assert result.writeback_accept == [31]
+    aged = 31 + 1 + crf_timing.WB_PRIORITY_WAIT
+    assert result.writeback_issue == [aged + crf_timing.WB_AGED_BOUND]
+
+
+def random_writeback_traffic(seed):
+    rng = random.Random(seed)
+    masks = [0xFFFF, 0x00FF, 0xFF00, 0x0001, 0x0100, 0x8001, 0x0F0F, 0x7FFF, 0xFFFE, 0x3333]
+    bank = rng.randrange(4)
+    instructions, exports = [], []
+
+    def register():
+        return 4 * rng.randrange(8) + bank if rng.random() < 0.7 else rng.randrange(8)
+
+    for position in range(rng.randint(20, 80)):
+        if rng.random() < 0.15:
+            # exports of warps 2 and 3, which no operation touches, so early results are
+            # discarded without holding the stream
+            reg, mask = len(exports) % 32, rng.choice(masks)
+            warp = 2 + len(exports) // 32
+            instructions.append(Instruction(Opcode.EXPORT_1 + rng.randrange(3), warp, reg, reg,
+                                            0, mask))
+            exports.append((warp, reg, mask, position))
+        else:
+            instructions.append(Instruction(rng.randrange(14), rng.randrange(2), register(),
+                                            register(), register(), rng.choice(masks)))
+    requests, offered = [], 0
+    for warp, reg, mask, position in exports:
+        offered = max(offered, int(position * rng.uniform(1.0, 2.5)) + rng.randint(0, 20))
+        requests.append(WritebackRequest(warp, reg, rng.choice([mask, rng.choice(masks)]),
+                                         offered))
+        offered += rng.randint(0, 3)
+    options = dict(compaction=rng.random() < 0.8, swizzle=rng.randrange(4))
+    return instructions, requests, options
+
+
+def test_aged_writeback_bound_on_random_traffic():
+    worst = 0
+    for seed in range(400):
+        instructions, requests, options = random_writeback_traffic(seed)
+        result = simulate(instructions, 8, writebacks=requests, **options)
+        previous = -1
+        for accepted, issued in zip(result.writeback_accept, result.writeback_issue):
+            if issued < 0:
+                continue
+            aged = max(accepted + 1 + crf_timing.WB_PRIORITY_WAIT, previous + 1)
+            assert issued - aged <= crf_timing.WB_AGED_BOUND, f"seed {seed}"
+            worst = max(worst, issued - aged)
+            previous = issued
+    assert worst > 0
 
 
 def test_writeback_buffer_loop():
