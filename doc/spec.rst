@@ -148,7 +148,9 @@ credit loop is four cycles and exports issue every cycle while ``exp_ready`` is 
 the buffer drives ``exp_*`` directly.
 
 A writeback is a pseudo-operation through the same pipeline. It takes an issue cycle that
-instructions leave free, and takes precedence after waiting four cycles. Its old-value reads are
+instructions leave free. Once it has waited four cycles, it holds back every new issue and
+pre-read until it has issued, after an instruction that already holds pre-read operands, so it
+issues within seven more cycles (interface specification, section 4). Its old-value reads are
 made in RD, and its data is merged into the old row in OC. Up to two writebacks are in flight, and
 an entry leaves the two-entry writeback buffer when its data is taken.
 
