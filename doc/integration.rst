@@ -238,9 +238,10 @@ can leave reset one cycle apart. What a reset of one domain alone does at the po
                               after ``ring_in_*``                  addressed to this node
                                                                    passes like any other, with
                                                                    its data unchanged.
-   Ring reads of this node    Return the last report from before   The node's readable copy is
-                              the reset                            cleared and reloaded by the
-                                                                   next handshake with the core
+   Ring reads of this node    Return the last report from before   The node's readable copy
+                              the reset until the handshake has    reads ``CONFIG`` 1 and every
+                              settled after it                     counter 0 until the next
+                                                                   handshake
    Configuration and          Configuration to compaction 1 and    Unchanged
    counters                   swizzle 0, counters cleared
    Register contents          Undefined                            Unchanged

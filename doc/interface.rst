@@ -113,8 +113,10 @@ is as if it executed alone in that order. The operations are listed below.
    ========= ============ ======================================================================
 
 An operation from 0x00 to 0x0D writes its result to ``inst_dst`` in each active thread, and the
-inactive threads of ``inst_dst`` keep their values. An operation with an empty mask behaves as a
-NOP. Opcodes 0x0E, 0x0F and 0x14 to 0x1F are NOPs.
+inactive threads of ``inst_dst`` keep their values. An operation from 0x00 to 0x0D with an empty
+mask behaves as a NOP. An export with an empty mask is still sent, with ``exp_mask`` 0, and one of
+kind 1 to 3 makes its register await a writeback, which carries ``wb_mask`` 0. Opcodes 0x0E, 0x0F
+and 0x14 to 0x1F are NOPs.
 
 4 Exports and writebacks
 ========================
@@ -142,9 +144,13 @@ instruction at the head of the instruction buffer leaves free. It waits while th
 while an internal write to its register is in flight, while one of its partial halves is written in
 the next cycle, and while an instruction holds pre-read operands. Its age is counted from the cycle
 after its acceptance, the first cycle in which it can issue, and it goes on counting while it waits
-for any of these reasons or behind the other entry of the buffer. Once it has waited four cycles it
-issues ahead of the instruction, so a writeback accepted in cycle ``c`` that nothing holds issues
-no later than cycle ``c + 5``. Against instructions that could issue in every cycle, writebacks
+for any of these reasons or behind the other entry of the buffer. Once it has waited four cycles,
+no instruction issues and no pre-read starts until it has issued. An instruction that already holds
+pre-read operands still issues first, and the writeback waits for it. The writeback then issues
+no more than seven cycles later, the time that the lanes, the writes in flight and such an
+instruction take to clear, whatever the instruction stream. A writeback accepted in cycle ``c`` at
+the head of the buffer therefore issues no later than cycle ``c + 12``, and no later than cycle
+``c + 5`` if nothing holds it. Against instructions that could issue in every cycle, writebacks
 accepted in cycles ``c`` and ``c + 1`` issue in cycles ``c + 5`` and ``c + 6``, and the buffer
 takes two more in cycles ``c + 8`` and ``c + 9``. A writeback also issues ahead of an instruction
 that could only make a pre-read in that cycle, and the pre-read is then not made.
@@ -176,7 +182,8 @@ SRAMs. It is stated here once. The terms used are these.
   and writes the destination in each active half. An export reads only src1. A half that is not
   active is neither read nor written.
 - An operation with k active threads takes P = ceil(k/L) lane passes when compaction is enabled,
-  and ceil(16/L) passes when it is disabled. Exports, NOPs and writebacks take one cycle.
+  and ceil(16/L) passes when it is disabled. An operation with an empty mask takes one cycle and
+  no lane pass. Exports, NOPs and writebacks take one cycle.
 
 Every instruction issues in the cycle after the previous one frees the lanes (P cycles after it
 issued), when all of the following hold in its read cycle, which is the cycle after it issues:
@@ -224,7 +231,9 @@ The bank swizzle selects the bank ``g`` of register ``r`` in warp ``w`` as liste
    3         ``r[1:0] xor {w[0], w[1]}``
    ========= ======================================
 
-Register contents are undefined after a change of swizzle, and after a core reset.
+Register contents, and the results of exports issued before the change, are undefined after a
+change of swizzle, because a writeback is mapped to its bank when it is accepted. Register contents
+are also undefined after a core reset.
 
 7 Register ring
 ===============
@@ -246,8 +255,10 @@ stalls the ring. The registers are listed below.
    0x1     ``INSTRUCTIONS``  RO     instructions issued (operations, exports and NOPs)
    0x2     ``PASSES``        RO     lane passes of operations 0x00 to 0x0D
    0x3     ``THREADS``       RO     sum of the active threads of every instruction issued
-   0x4     ``STALLS``        RO     cycles in which an instruction was held by a half-bank
-                                    clash
+   0x4     ``STALLS``        RO     cycles in which the instruction at the head of the
+                                    instruction buffer was ready except that a half-bank
+                                    that it reads is also read for another of its registers,
+                                    or is written, in its read cycle (section 5)
    0x5     ``DISCARDS``      RO     writebacks discarded
    0x6-0xF                   RO     read 0
    ======= ================= ====== =========================================================
@@ -256,9 +267,16 @@ The counters are 32 bits wide, wrap, count in the core domain and are cleared by
 The configuration belongs to the core. A write to ``CONFIG`` is sent to the core by a handshake
 that runs without pause, and the core applies it after it has drained (section 8). A read of
 ``CONFIG`` returns the configuration that the core last reported, and a read of a counter returns
-the value that the core last reported. A report follows every handshake, so a read can lag the
-core by a few handshakes (about 100 ns). Of two writes made before the core takes the first, only
-the later is applied.
+the value that the core last reported. A report follows every handshake round of 6 ``ring_clk``
+cycles, so a read lags the core by at most 10 ``ring_clk`` cycles. No report is made while a change
+drains, and reads then return the values from before the drain.
+
+The ring node sends a write with its next request. That is at most 6 ``ring_clk`` cycles after the
+write arrives or, if a change is draining then, at most 6 ``ring_clk`` cycles after that change has
+been applied. Of two writes made before the node sends the first, only the later is applied. With
+the core idle, a read made 10 ``ring_clk`` cycles after a write returns the new configuration. The
+core does not need ``ring_clk``, and runs on the configuration in force while ``ring_clk`` is
+stopped.
 
 8 Outcomes where requests meet
 ==============================
@@ -284,37 +302,46 @@ The outcome of every case in which two requests meet on one address or resource 
    awaiting a result                                instructions wait behind it.
    Writeback and instruction ready in one cycle     The instruction issues first, unless the
                                                     writeback has waited four cycles from the cycle
-                                                    after its acceptance (section 4). The order is
-                                                    free as seen from the ports, because they never
-                                                    touch the same register.
-   Configuration change in mid-traffic              ``inst_ready`` falls within a few cycles of the
-                                                    request's arrival and stays low until the
-                                                    change is applied. Every instruction accepted
-                                                    before that executes under the old
-                                                    configuration, every later one under the new.
-                                                    Exports and writebacks go on meanwhile.
+                                                    after its acceptance. From then on no
+                                                    instruction issues until the writeback has
+                                                    (section 4). The order is free as seen from the
+                                                    ports, because they never touch the same
+                                                    register.
+   Configuration change in mid-traffic              ``inst_ready`` falls within 7 ``ring_clk``
+                                                    cycles of the write's arrival at the ring node,
+                                                    or of the application of a change that is
+                                                    draining, and stays low until the change is
+                                                    applied. Every instruction accepted before that
+                                                    executes under the old configuration, every
+                                                    later one under the new. Exports and writebacks
+                                                    go on meanwhile.
    Compaction changed in mid-traffic                Results are unchanged. Only the pass count and
                                                     the issue rate follow the new setting.
    Swizzle changed in mid-traffic                   Register contents become undefined. Ports and
                                                     order behave as for a compaction change.
    Ring read during a core reset                    Returns the last report from before the reset.
-   ``CONFIG`` write that reaches the ring node      Lost, because the reset returns the
-   before a core reset asserts                      configuration to its reset values. A change
-                                                    is never applied twice.
-   ``CONFIG`` write that reaches the ring node      Lost or applied once the reset ends, depending
-   while the core is in reset                       on the phase of the handshake. A read of
-                                                    ``CONFIG`` after the handshake has settled
-                                                    (about 400 ns) shows which.
+   ``CONFIG`` write that reaches the ring node      Lost, or applied once after the reset ends,
+   before a core reset asserts, or while the core   depending on the phase of the handshake. A read
+   is in reset                                      of ``CONFIG`` after the handshake has settled
+                                                    shows which. A change is never applied twice.
    Core reset alone (``rst_n``)                     Clears the instruction and writeback buffers,
                                                     the pipeline, the awaiting state, the export
                                                     buffer, the configuration (compaction 1,
                                                     swizzle 0) and the counters. Register contents
                                                     become undefined. Pass-through beats and ring
-                                                    words are forwarded throughout.
-   Ring reset alone (``ring_rst_n``)                Clears the ring node's registers. The core,
-                                                    its configuration and its counters run on.
-                                                    Ring words are forwarded throughout, and the
-                                                    node does not act on them while in reset.
+                                                    words are forwarded throughout. Ring reads
+                                                    return the report from before the reset until
+                                                    the handshake has settled, at most 11
+                                                    ``ring_clk`` cycles after the reset ends unless
+                                                    a change then drains (section 7).
+   Ring reset alone (``ring_rst_n``)                Clears the ring node's registers. The ring
+                                                    node's readable copy reads ``CONFIG`` 1 and
+                                                    every counter 0 until the next handshake, and
+                                                    reads made 7 ``ring_clk`` cycles or more after
+                                                    the reset ends return the core's report. The
+                                                    core, its configuration and its counters run
+                                                    on. Ring words are forwarded throughout, and
+                                                    the node does not act on them while in reset.
    ================================================ ===============================================
 
 9 Resets
@@ -335,10 +362,7 @@ A pulse that is sampled low at only one or two rising edges resets the domain fo
 cycles. One cycle clears every register that has a reset, so the outcome is that of a longer reset
 (section 8). ``inst_ready`` and ``wb_ready`` are low only in those cycles, and a ring node in reset
 for one ``ring_clk`` cycle does not act on the word that passes it in that cycle. A pulse that no
-rising edge samples low has no effect. Until this revision, this section said that the reset is
-asserted from the third rising edge at which the pin is sampled low, which would have left a pulse
-of one or two samples without effect. The synchronizer counts no samples. It resets the domain for
-as many cycles as it sampled the pin low.
+rising edge samples low has no effect.
 
 In functional use ``scan_mode`` and ``scan_en`` are low. With ``scan_mode`` high the reset
 synchronizers are bypassed and the pin drives the output register directly.

@@ -189,8 +189,12 @@ After a core reset the core acknowledges a request that is already high without 
 change, until it has seen the request low. Otherwise a change applied just before the reset, whose
 acknowledge the ring node never saw, would be applied again after it (design review, the second
 review's fifth case). A change carried by a request that is high when a core reset ends is therefore discarded. A
-``CONFIG`` write that reaches the ring node while the core is in reset is lost or applied,
-depending on the phase of the handshake. An acknowledge that is not armed leaves the snapshot unchanged, so that the acknowledge data
+``CONFIG`` write that reaches the ring node before a core reset asserts, or while the core is in
+reset, is lost or applied once after the reset ends, depending on the phase of the handshake. The
+ring node keeps a write that it has not yet sent with a request, for up to one handshake round or
+for as long as an earlier change drains, and sends it after the reset to a core that has seen the
+request low, so the change is drained and applied once. A write whose request reached the core
+before or during the reset is lost. An acknowledge that is not armed leaves the snapshot unchanged, so that the acknowledge data
 never changes near a capture, and the ring's readable copy then shows the snapshot from before the
 reset for one more round. A ring reset during a drain withdraws the request, and the drain ends
 without applying the change.
