@@ -171,6 +171,8 @@ module crf_tb;
   longint        core_reset_cycles;
   bit            core_reset_hold;
   longint        core_release_cycle;
+  bit            ready_logging;
+  logic [2:0]    ready_trace [$];
   domain_state_t ring_state;
   logic [2:0]    ring_low_samples;
   longint        ring_reset_cycles;
@@ -877,6 +879,8 @@ module crf_tb;
     cycle++;
     track_core_reset();
     check_core_outputs();
+    if (ready_logging)
+      ready_trace.push_back({core_state == DOMAIN_IN_RESET, inst_ready, wb_ready});
     if (core_state == DOMAIN_RUNNING)
       watch_config();
     check_pass_through();
@@ -1633,6 +1637,8 @@ module crf_tb;
     core_reset_cycles    = 0;
     core_reset_hold      = 1'b1;
     core_release_cycle   = 0;
+    ready_logging        = 1'b0;
+    ready_trace.delete();
     ring_state           = DOMAIN_UNKNOWN;
     ring_low_samples     = 3'b000;
     ring_reset_cycles    = 0;

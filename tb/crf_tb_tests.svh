@@ -623,6 +623,55 @@
     issue(OP_EXP0, 3'd0, 5'd0, 5'd12, 5'd0, 16'hFFFF);
     quiesce();
 
+    // A partial writeback against a long stream that writes its half-bank in full in every
+    // cycle. Once aged, the writeback taken in cycle c holds the stream off and issues by c + 12,
+    // so its entry takes the third writeback by c + 15. The three cost the stream at most ten
+    // issue cycles.
+    for (int half = 0; half < 2; half++) begin
+      load_value(3'd1, 5'd0, half ? 16'h0100 : 16'h0001, 0, 1'b1);
+      load_value(3'd1, 5'd1, 16'hFFFF, 0, 1'b1);
+      load_value(3'd1, 5'd2, 16'hFFFF, 0, 1'b1);
+      for (int index = 0; index < 3; index++)
+        wait_plan(3'd1, 5'(index));
+      stream.delete();
+      for (int i = 0; i < 1500; i++)
+        stream.push_back('{opcode: OP_ADD, warp: 3'd0, dst: 5'(4 * (i % 8)),
+                           src1: 5'(1 + 4 * (i % 8)), src2: 5'(2 + 4 * (i % 8)),
+                           mask: half ? 16'hFF00 : 16'h00FF});
+      fork
+        measure_stream($sformatf("aged partial writeback in stream, half %0d", half), 1.0, mean,
+                       1.0 + 10.0 / real'(1499 - SKIP));
+        begin
+          while (!logging)
+            @(posedge clk);
+          while (accept_cycles.size() < 60)
+            @(posedge clk);
+          wb_accept_cycles.delete();
+          wb_logging = 1'b1;
+          for (int index = 0; index < 3; index++)
+            release_writeback(3'd1, 5'(index));
+          while (wb_accept_cycles.size() == 0)
+            @(posedge clk);
+          while (wb_accept_cycles.size() < 3 && cycle - wb_accept_cycles[0] <= 15)
+            @(posedge clk);
+          wb_logging = 1'b0;
+          if (wb_accept_cycles.size() < 3)
+            fail($sformatf("%0d of 3 writebacks taken by c + 15 against a stream of mask %h",
+                           wb_accept_cycles.size(), stream[0].mask));
+          else if (wb_accept_cycles[1] - wb_accept_cycles[0] != 1)
+            fail($sformatf("second writeback behind an aged partial one taken in c + %0d",
+                           wb_accept_cycles[1] - wb_accept_cycles[0]));
+          else
+            note($sformatf("writebacks behind an aged partial one taken in c + 1 and c + %0d",
+                           wb_accept_cycles[2] - wb_accept_cycles[0]));
+        end
+      join
+      quiesce();
+      for (int index = 0; index < 3; index++)
+        issue(OP_EXP0, 3'd1, 5'd0, 5'(index), 5'd0, 16'hFFFF);
+      quiesce();
+    end
+
     // unmatched writebacks, some to a register with a write in flight
     for (int i = 0; i < 8; i++) begin
       issue(OP_ADD, 3'(i % 2), 5'd31, 5'd1, 5'd2, random_mask(RANDOM_SEQUENCE));
@@ -812,6 +861,40 @@
   // core_reset: the core reset alone, in mid-traffic and over a CONFIG write
   // ==========================================================================
 
+  // Up to a short core reset in a drain only wb_ready is high, in its cycles neither, and from
+  // the first cycle after it both.
+  function automatic void check_ready_trace(int length);
+    string seen_inst;
+    string seen_wb;
+    string want_inst;
+    string want_wb;
+    int    start;
+    int    want;
+    seen_inst = "";
+    seen_wb   = "";
+    want_inst = "";
+    want_wb   = "";
+    start     = -1;
+    foreach (ready_trace[i])
+      if (start < 0 && ready_trace[i][2])
+        start = i;
+    foreach (ready_trace[i]) begin
+      if (start < 0 || i < start)
+        want = 1;
+      else if (i < start + length)
+        want = 0;
+      else
+        want = 3;
+      seen_inst = $sformatf("%s%b", seen_inst, ready_trace[i][1]);
+      seen_wb   = $sformatf("%s%b", seen_wb, ready_trace[i][0]);
+      want_inst = $sformatf("%s%0d", want_inst, want / 2);
+      want_wb   = $sformatf("%s%0d", want_wb, want % 2);
+    end
+    if (start < 0 || seen_inst != want_inst || seen_wb != want_wb)
+      fail($sformatf("pulse of %0d samples in a drain: inst_ready %s wb_ready %s, expected %s %s",
+                     length, seen_inst, seen_wb, want_inst, want_wb));
+  endfunction
+
   task automatic test_core_reset();
     ring_result_t result;
     logic [31:0]  report [6];
@@ -990,6 +1073,54 @@
                        length, "the first cycle after it"));
       quiesce();
       check_counters($sformatf("pulse of %0d samples while idle", length));
+    end
+
+    // Pulses of one and two samples while a CONFIG change drains. The drain waits for an
+    // instruction held by a load that is never answered, so inst_ready is low up to the reset.
+    // The reset drops the change, and an instruction and a writeback are offered through it.
+    exp_ready_mode = READY_ALWAYS;
+    for (int length = 1; length <= 2; length++) begin
+      load_value(3'd0, 5'd4, 16'hFFFF, 0, 1'b1);
+      wait_plan(3'd0, 5'd4);
+      issue(OP_ADD, 3'd0, 5'd6, 5'd4, 5'd4, 16'hFFFF);
+      wait_offers();
+      ring_write(RING_CONFIG, 32'h0000_0006);
+      wait_cycles(300);
+
+      ready_trace.delete();
+      ready_logging   = 1'b1;
+      core_reset_hold = 1'b1;
+      wait_cycles(length);
+      core_reset_hold = 1'b0;
+      while (core_state != DOMAIN_IN_RESET)
+        @(posedge clk);
+      first_cycle_accepts    = 0;
+      first_cycle_writebacks = 0;
+      issue(OP_EXP1, 3'd0, 5'd7, 5'd7, 5'd0, 16'hFFFF);
+      send_unmatched(3'd1, 5'd31, 16'hFFFF);
+      while (core_state != DOMAIN_RUNNING)
+        @(posedge clk);
+      wait_cycles(8);
+      ready_logging = 1'b0;
+      check_ready_trace(length);
+      if (first_cycle_accepts != 1)
+        fail($sformatf("the instruction offered through a pulse of %0d samples in a drain %s",
+                       length, "was not taken in the first cycle after it"));
+      if (first_cycle_writebacks != 1)
+        fail($sformatf("the writeback offered through a pulse of %0d samples in a drain %s",
+                       length, "was not taken in the first cycle after it"));
+
+      // change dropped, core running
+      wait_ring_cycles(40);
+      ring_read(RING_CONFIG, result);
+      if (result.data !== 32'h0000_0001)
+        fail($sformatf("CONFIG reads %h after a pulse of %0d samples in a drain, expected 1",
+                       result.data, length));
+      load_warps(8'h01);
+      issue(OP_ADD, 3'd0, 5'd6, 5'd4, 5'd4, 16'hFFFF);
+      issue(OP_EXP0, 3'd0, 5'd0, 5'd6, 5'd0, 16'hFFFF);
+      quiesce();
+      check_counters($sformatf("pulse of %0d samples in a drain", length));
     end
 
     // scan_mode: the pin drives the internal reset directly, so one low sample resets the core
