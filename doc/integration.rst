@@ -24,8 +24,11 @@ record of the floorplan candidates, sections 32 and 33). Every own check passes 
 README quotes. Run 49, ``make signoff`` of the commit tagged ``v1.1`` from a clean checkout,
 gave SIGNOFF PASS and repeated run 48's netlist, parasitics, views and figures exactly. The
 views in ``views/`` are run 48's, and the pin tables of section 1 are read from
-its abstract, which has the same pins as run 40's. Where a figure was not measured, the text
-says so.
+its abstract, which has the same pins as run 40's. Those runs laid out the RTL before its two
+latest mends (an aged writeback's priority over instructions and pre-reads, and ``inst_ready``
+after a one-sample core reset; interface specification, sections 4 and 9). The mends change no
+port, clock or memory, and no figure below has been measured on a layout of the mended RTL. Where
+a figure was not measured, the text says so.
 
 1 Abutment
 ==========

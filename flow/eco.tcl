@@ -34,8 +34,9 @@ if {[info exists ::env(CRF_EXTRACT_DB)]} {
 # Probe session
 # ----------------------------------------------------------------------------
 # The ECO runs this file again in a session of its own to route the changed
-# database for one iteration (crf_eco_probe below). The nets named in
-# CRF_PROBE_NETS lose their wires first, as in the ECO session.
+# database through every iteration of the ECO's route (crf_eco_probe below).
+# The nets named in CRF_PROBE_NETS lose their wires first, as in the ECO
+# session.
 if {[info exists ::env(CRF_PROBE_DB)]} {
   read_db $::env(CRF_PROBE_DB)
   set block [ord::get_db_block]
@@ -45,10 +46,11 @@ if {[info exists ::env(CRF_PROBE_DB)]} {
       odb::dbWire_destroy $wire
     }
   }
-  if {[catch {detailed_route -verbose 1 -droute_end_iter 0} message]} {
+  if {[catch {detailed_route -verbose 1 \
+                 -droute_end_iter [expr {$::env(CRF_ECO_ROUTE_ITERATIONS) - 1}]} message]} {
     puts "ECO probe: detailed route stopped: $message"
   } else {
-    puts "ECO probe: detailed route ran its first iteration"
+    puts "ECO probe: detailed route ran through"
   }
   exit
 }
@@ -107,10 +109,14 @@ proc crf_eco_net_pins {block} {
 # of an unchanged scan flop, ten minutes in, and a second route in the same
 # session began from no wires. In a session of its own, the same database
 # routed to zero violations once that net's wires were dropped. So the
-# changed database is routed for one iteration in a probe session, each net
-# that stops it loses its wires, and the probe runs again until its first
-# iteration runs through. Returns the names of those nets. A probe that
-# stops in any other way, or on a pin that names no net, stops the ECO.
+# changed database is routed in a probe session, each net that stops it loses
+# its wires, and the probe runs again until it runs through. A probe routes
+# as many iterations as the ECO's own route: run 50's one-iteration probe ran
+# through, with the same 1,815 violations after iteration 0 as the ECO's
+# route, which then stopped with DRT-1231 in iteration 1, at
+# u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D. Returns the names of
+# those nets. A probe that stops in any other way, on a pin that names no
+# net, or on a net that the ECO routes again anyway, stops the ECO.
 proc crf_eco_probe {block} {
   set probe_db $::env(RESULTS_DIR)/5_2_route_eco_probe.odb
   write_db $probe_db
@@ -126,8 +132,8 @@ proc crf_eco_probe {block} {
     set fh [open $log]
     set text [read $fh]
     close $fh
-    if {[regexp -line {^ECO probe: detailed route ran its first iteration$} $text]} {
-      puts "ECO: probe $probe ran its first iteration ($log)"
+    if {[regexp -line {^ECO probe: detailed route ran through$} $text]} {
+      puts "ECO: probe $probe ran through ($log)"
       file delete $probe_db
       return $nets
     }
@@ -144,6 +150,10 @@ proc crf_eco_probe {block} {
       error "ECO: probe $probe stopped at $pin, which names no connected pin"
     }
     set name [[$iterm getNet] getName]
+    if {[[$iterm getNet] getWire] eq "NULL"} {
+      error "ECO: probe $probe stopped at $pin, on net $name, whose wires the ECO has dropped\
+             already, so dropping them cannot clear the stop"
+    }
     if {$name in $nets} {
       error "ECO: probe $probe stopped at $pin again, with net $name already without wires"
     }

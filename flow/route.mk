@@ -55,10 +55,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # The router can stop with DRT-1231 (no access point) on a routed net that
 # the ECO did not touch: run 42 stopped so at the SE pin of an unchanged
 # scan flop, and did so again with the new cells padded by a site. Probe
-# routes of one iteration, each in a session of their own, find such nets
-# ahead of the ECO's route, and those nets lose their wires (eco.tcl). At
-# most CRF_ECO_PROBES probes run; a probe that stops in any other way stops
-# the ECO.
+# routes of CRF_ECO_ROUTE_ITERATIONS iterations, as many as the ECO's own
+# route, each in a session of their own, find such nets ahead of the ECO's
+# route, and those nets lose their wires (eco.tcl). At most CRF_ECO_PROBES
+# probes run; a probe that stops in any other way stops the ECO.
 export CRF_ECO                  ?= 1
 export CRF_ECO_PROBES           ?= 4
 export CRF_ECO_ROUTE_ITERATIONS ?= 64

@@ -194,6 +194,10 @@ included. A dash means that the stage did not reach that figure.
                              (signoff of
                              v1.1, as
                              run 48)
+   50    cb1a2bd   base      5_2 route   +70.0      0         +10.0     0         0       21,058
+                             (ECO
+                             stopped,
+                             DRT-1231)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -328,3 +332,8 @@ Records:
 - Run 49: floorplan-candidates.rst, section 35. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
   a clean clone of ``c16c8d9`` (``v1.1``) from an empty build at the pinned 8 threads: SIGNOFF
   PASS, with every output and figure the same as run 48's. DRC is the router's count.
+- Run 50: floorplan-candidates.rst, section 36. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
+  a clean clone of ``4e9b39b`` (RTL ``cb1a2bd``, the two mends) from an empty build at the pinned
+  8 threads. Timing is the repair's at global route, on global-route parasitics; DRC is the
+  router's count after 41 iterations; area is the global route's, before its repair. Its ECO
+  stopped with DRT-1231 in the router's iteration 1, so it has no final database.

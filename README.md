@@ -11,6 +11,21 @@ row.
 
 ![crf routed (run 48): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run48_routed.png)
 
+The RTL at `cb1a2bd` mends two faults of release 1.1's RTL: a matched writeback that had aged
+could wait for as long as a stream of instructions writing its partial half-bank ran, and
+`inst_ready` was low in the first cycle after a one-sample core reset taken during a drain
+(interface specification, sections 4 and 9). The bench's tests of both fail on release 1.1's RTL
+and pass on the present RTL, the timing model follows the new writeback priority, and `signoff`'s
+lock, design, bench, mutants and coverage checks pass on it (CI at `4e9b39b`). **The mended RTL
+has no signed-off layout yet.** Run 50, `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean
+clone of `4e9b39b` at the pinned 8 threads, synthesized it to 51,757 cells, met timing after the
+repair at global route with no overflow, and routed it to zero violations after 41 router
+iterations; its ECO on the routed database then stopped with DRT-1231 (a pin without access
+point) in the router's second iteration (`runs/floorplan-candidates.rst`, section 36). Its GDS,
+views, own checks and `signoff run` were not reached. Until they are, the layout,
+the views in `views/` and every layout figure below are release 1.1's, of the RTL before the
+mends (`d8b22d1`).
+
 Release 1.1 is the commit tagged `v1.1` (`c16c8d9`). Run 49 is its sign-off run:
 `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of `c16c8d9` from an empty build, at
 the pinned 8 threads, gave **SIGNOFF PASS** (28 passed; lock, frozen, antenna, levels, faults and
@@ -27,7 +42,8 @@ is empty. The figures below name run 48, whose outputs run 49 repeated exactly.
 Release 1.0 (`v1.0`, `bf1c352`, run 44's database) left the collector to lane result skew open at
 26.2 ps.
 
-The RTL is frozen at `d8b22d1`, with the outline that the 48% derivation gave: a die of 242.136
+The layouts of runs 11 to 49 are of the RTL at `d8b22d1`; the mends of `cb1a2bd` change no port,
+clock or memory. The outline is the one that the 48% derivation gave: a die of 242.136
 by 120.960 um (29,288.8 um2) and a core of 239.976 by 118.800 um. The flow uses the paired column
 plan (columns A and B at the west edge, C and D at the east edge, one logic region L between B
 and C, no rows in the channels beside A and D), with the M7 supply straps kept off the writeback
@@ -47,8 +63,8 @@ rests on the kit's typical-only SRAM view.
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +8.5 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 71 hold buffers | run 48 |
 | Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,165 placed cells in the routed design, taps and fill excluded | runs 11 and 48 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
-| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `bf69436` |
-| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `bf69436` |
+| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `4e9b39b` |
+| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `4e9b39b` |
 | Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.95% by that rule with the placed taps, 49.29% over the paired plan's own free core (run 40) | runs 11 and 40 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
 | Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, and the ECO's route 0 after 8; 881,600 um of wire | run 48 |
@@ -62,8 +78,8 @@ rests on the kit's typical-only SRAM view.
 | Two-instance row at SS and FF | setup and hold met | met with run 48's views: worst setup 770.0 ps at SS and 978.1 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 48 |
 | Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 48 |
 | Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 48 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 48, CI |
-| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 48, CI |
+| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%), on release 1.1's RTL and on the present RTL | run 48; CI at `4e9b39b` |
+| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%), on release 1.1's RTL and on the present RTL | run 48; CI at `4e9b39b` |
 | Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.509`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 48 |
 | DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of `v1.1` (`c16c8d9`) from a clean checkout, 28 checks passing, rebuilt included; `signoff run --release` on run 49's database, 29 passing (and on run 48's); antenna N/A (no rules in the kit) | runs 49 and 48 |
 
@@ -129,6 +145,16 @@ checks, and prints its log when both are done.
 
 ## Open items
 
+- The mended RTL (`cb1a2bd`) has no signed-off layout. Run 50 (section 36 of
+  `runs/floorplan-candidates.rst`) routed it to zero violations and met timing at global route,
+  but its ECO's router stopped with DRT-1231 in iteration 1, at
+  `u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D`, after a probe of one iteration had run
+  through. The flow's probes now route as many iterations as the ECO's route (`flow/eco.tcl`);
+  that change has not been run, and whether dropping the stopping net's wires lets the route
+  through is not known, since `scripts/access_trace.py` lists no pin on run 50's routed database.
+  The ECO stage, fill, GDS, views, own checks and `signoff run` are still to be run; a run from an empty build
+  took 4 h 20 min and 5 h 20 min in runs 48 and 49, and run 50's detailed route alone took 3 h 55 min.
+  Until then `views/`, `runs/signoff.csv` and the layout figures are release 1.1's (run 48).
 - The ECO's router stops with DRT-1231 (a pin without access point) at
   `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE` on a net that the ECO does not change
   (`scan_en_tree_0_0_3_2_2_net`), in runs 42, 43, 44, 47 and 48. The cause is traced
@@ -136,10 +162,12 @@ checks, and prints its log when both are done.
   at x = 103.740 um on the pin's own M2 bar, a boundary of the router's first-iteration worker
   boxes, and all of the pin's access points lie east of it, so the worker west of the boundary
   takes in the pin and finds no access point in its box. `scripts/access_trace.py` lists such
-  pins on a routed database and lists exactly this one on run 48's. The flow still finds them by
-  probe routes, one router iteration each in a session of its own (about 13 minutes and 21 GB
-  at 7 threads), and drops their wires before its own route; the trace has not replaced the
-  probes in a run.
+  pins on a routed database and lists exactly this one on run 48's, and none on run 50's. The
+  flow still finds such pins by probe routes, each in a session of its own, and drops their
+  nets' wires before its own route; the trace has not replaced the probes in a run. Up to run 50
+  each probe routed one iteration (about 13 minutes and 21 GB at 7 threads); a probe now routes
+  as many iterations as the ECO's route, which makes the ECO stage longer by at least one such
+  route, and has not been run.
 - The ECO's threshold swaps must come before any edit by the resizer in its session: once
   `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
   and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
@@ -198,7 +226,7 @@ checks, and prints its log when both are done.
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
   20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44 and in 1,182 s on `18f40a6` beside run 48, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, and in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
