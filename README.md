@@ -149,9 +149,11 @@ checks, and prints its log when both are done.
   `runs/floorplan-candidates.rst`) routed it to zero violations and met timing at global route,
   but its ECO's router stopped with DRT-1231 in iteration 1, at
   `u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D`, after a probe of one iteration had run
-  through. The flow's probes now route as many iterations as the ECO's route (`flow/eco.tcl`);
-  that change has not been run, and whether dropping the stopping net's wires lets the route
-  through is not known, since `scripts/access_trace.py` lists no pin on run 50's routed database.
+  through. The flow's probes now route as many iterations as the ECO's route (`flow/eco.tcl`).
+  Taken again from run 50's routed database with that change, the first probe stopped at the
+  same pin in iteration 1, on `u_core.merge_row[2]`, a net that the ECO had not changed, which
+  then lost its wires for the second probe; the second probe ran past the point of that stop in iteration 1 and was ended 30% into it, with the rest of the ECO. `scripts/access_trace.py` lists no pin on
+  run 50's routed database.
   The ECO stage, fill, GDS, views, own checks and `signoff run` are still to be run; a run from an empty build
   took 4 h 20 min and 5 h 20 min in runs 48 and 49, and run 50's detailed route alone took 3 h 55 min.
   Until then `views/`, `runs/signoff.csv` and the layout figures are release 1.1's (run 48).
@@ -167,7 +169,7 @@ checks, and prints its log when both are done.
   nets' wires before its own route; the trace has not replaced the probes in a run. Up to run 50
   each probe routed one iteration (about 13 minutes and 21 GB at 7 threads); a probe now routes
   as many iterations as the ECO's route, which makes the ECO stage longer by at least one such
-  route, and has not been run.
+  route; its first use is run 50's second ECO, which has not ended.
 - The ECO's threshold swaps must come before any edit by the resizer in its session: once
   `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
   and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
@@ -226,7 +228,7 @@ checks, and prints its log when both are done.
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
   20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, and in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, and in 1,288 s on `7cea7d1` beside run 50's second ECO, over its 20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
