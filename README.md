@@ -169,7 +169,7 @@ checks, and prints its log when both are done.
   nets' wires before its own route; the trace has not replaced the probes in a run. Up to run 50
   each probe routed one iteration (about 13 minutes and 21 GB at 7 threads); a probe now routes
   as many iterations as the ECO's route, which makes the ECO stage longer by at least one such
-  route; its first use is run 50's second ECO, which has not ended.
+  route; its first use, run 50's second ECO, was ended during its second probe.
 - The ECO's threshold swaps must come before any edit by the resizer in its session: once
   `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
   and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
