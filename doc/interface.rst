@@ -338,10 +338,11 @@ The outcome of every case in which two requests meet on one address or resource 
                                                     node's readable copy reads ``CONFIG`` 1 and
                                                     every counter 0 until the next handshake, and
                                                     reads made 7 ``ring_clk`` cycles or more after
-                                                    the reset ends return the core's report. The
-                                                    core, its configuration and its counters run
-                                                    on. Ring words are forwarded throughout, and
-                                                    the node does not act on them while in reset.
+                                                    the reset ends return the core's report, unless
+                                                    a change then drains (section 7). The core, its
+                                                    configuration and its counters run on. Ring
+                                                    words are forwarded throughout, and the node
+                                                    does not act on them while in reset.
    ================================================ ===============================================
 
 9 Resets
