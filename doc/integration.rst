@@ -16,19 +16,15 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The figures below come from run 48, ``make signoff`` of the committed flow from a clean checkout
-with the paired column plan, routed to zero violations and repaired by the scripted ECO on the
-routed database, which also swaps the EX branch's clock buffers to their threshold twins (runs
-record of the floorplan candidates, sections 32 and 33). Every own check passes on it, and
-``signoff run --release`` on its database with its views committed gives the verdict that the
-README quotes. Run 49, ``make signoff`` of the commit tagged ``v1.1`` from a clean checkout,
-gave SIGNOFF PASS and repeated run 48's netlist, parasitics, views and figures exactly. The
-views in ``views/`` are run 48's, and the pin tables of section 1 are read from
-its abstract, which has the same pins as run 40's. Those runs laid out the RTL before its two
-latest mends (an aged writeback's priority over instructions and pre-reads, and ``inst_ready``
-after a one-sample core reset; interface specification, sections 4 and 9). The mends change no
-port, clock or memory, and no figure below has been measured on a layout of the mended RTL. Where
-a figure was not measured, the text says so.
+The figures below come from run 50, ``make signoff`` of the committed flow with the paired column
+plan, of the present RTL, routed to zero violations and repaired by the scripted ECO on the routed
+database, which also swaps the EX branch's clock buffers to their threshold twins (runs record of
+the floorplan candidates, section 36). Every own check passes on it. Sign-off's verdict on it is
+SIGNOFF FAIL on two checks, which stand open (README): a configuration change requested by the
+ring node from its power-up state, applied by the core at power-on on the synthesized netlist, and
+one scan input's slew of 0.3219 ns against 0.32 ns. The macro is therefore not signed off. The
+views in ``views/`` are run 50's, and the pin tables of section 1 are read from its abstract,
+which has the same pins as run 40's. Where a figure was not measured, the text says so.
 
 1 Abutment
 ==========
@@ -126,16 +122,16 @@ run north to south. They are listed below.
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
 its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
-leave on M7, as run 48's abstract shows.
+leave on M7, as run 50's abstract shows.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%
 (12.6 mV at 0.63 V) at SS with each SRAM taken at 2 mW, and the chip's M8 and M9 grid keeps the
 remaining 1% (6.3 mV). The macro's figure takes every M7 strap as an ideal supply over its whole
 length, so the 6.3 mV holds from the chip's supply to any point of these pins. At the power of
-section 5 (50.5 mW in run 48) an instance draws 80 mA at 0.63 V.
+section 5 (50.4 mW in run 50) an instance draws 80 mA at 0.63 V.
 
-In run 48, as in run 44, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
+In run 50, as in runs 44 and 48, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
 power of section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
 
 2 Clocks
@@ -151,59 +147,60 @@ at their pins.
 ---------------------------------
 
 The specification allows an insertion delay of at most 350 ps and a skew of 80 ps at SS, with
-registers on port paths within 30 ps of the mean arrival. On ``clk``, run 48's clock check with
-extracted parasitics reads 344.2 ps of insertion, 68.1 ps of skew with the SRAM clock pins, and
-port registers up to 21.6 ps from the mean of 325.9 ps (run 44: 22.3 ps). ``ring_clk`` reads 250.1 ps, 3.2 ps and 1.8 ps.
+registers on port paths within 30 ps of the mean arrival. On ``clk``, run 50's clock check with
+extracted parasitics reads 349.1 ps of insertion, 74.3 ps of skew with the SRAM clock pins, and
+port registers up to 28.0 ps from the mean of 323.9 ps. ``ring_clk`` reads 269.2 ps, 5.2 ps and
+2.7 ps.
 
-The registers of the west-east links were timed on run 48's netlist and extracted parasitics
+The registers of the west-east links were timed on run 50's netlist and extracted parasitics
 with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
 arrivals from the pin are listed below. The latest arrival includes the 5% late derate and the
 earliest the 5% early derate.
 
-.. table:: Clock arrival at the link registers, run 48 (ps)
+.. table:: Clock arrival at the link registers, run 50 (ps)
 
    ================================== ======= ================ ================ ================
    Registers                          Count   Latest at SS     Latest at FF     Earliest at FF
    ================================== ======= ================ ================ ================
-   Pass-through, west (capture)       272     321.7 to 333.9   192.2 to 198.0   167.8 to 172.2
-   Pass-through, east (launch)        272     317.7 to 322.9   186.9 to 193.5   162.9 to 168.8
-   Ring node, ``ring_clk``            222     246.9 to 250.1   145.2 to 149.0   126.1 to 130.2
-   Every ``clk`` register and SRAM    8,520   276.1 to 344.2   162.0 to 214.5   143.3 to 184.8
+   Pass-through, west (capture)       272     304.2 to 324.4   178.0 to 194.7   155.5 to 169.1
+   Pass-through, east (launch)        272     307.7 to 321.1   181.1 to 191.0   158.0 to 166.3
+   Ring node, ``ring_clk``            222     264.0 to 269.2   155.9 to 159.7   136.0 to 139.5
+   Every ``clk`` register and SRAM    8,520   274.8 to 349.1   158.7 to 213.4   140.2 to 183.8
    clock pin
    ================================== ======= ================ ================ ================
 
-The mean latest arrival over every ``clk`` sink is 325.9 ps at SS and 196.2 ps at FF. On average
-the east pass-through registers are clocked 11 ps (SS) and 7 ps (FF) before the west ones of the
-same instance, so a link's capture register is clocked later than its launch register by that
+The mean latest arrival over every ``clk`` sink is 323.9 ps at SS and 194.8 ps at FF. On average
+the east pass-through registers are clocked 1.4 ps (SS) and 1.9 ps (FF) before the west ones of
+the same instance, so a link's capture register is clocked later than its launch register by that
 much, and the row check below includes that difference.
 
 2.2 Row check
 -------------
 
 Each corner has a late view for setup (``crf_SS.lib``) and an early view for hold
-(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 48 every arc of
-both views lies within 10 ps of the macro's extracted timing (within 0.3 ps in run 44) at SS, TT and FF (view check, limit
+(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 50 every arc of
+both views lies within 0.3 ps of the macro's extracted timing at SS, TT and FF (view check, limit
 10 ps). The row check joins two instances east to west, drives both clock pins from one port with
 no wire between them, and times every link with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. Its worst slack on each link is listed below.
 
-.. table:: Two abutted instances timed with run 48's views (ps)
+.. table:: Two abutted instances timed with run 50's views (ps)
 
    ====================== ===== ============ =========== ============ ===========
    Link                   Bits  Setup, SS    Hold, SS    Setup, FF    Hold, FF
    ====================== ===== ============ =========== ============ ===========
-   ``pass_*_data``        256   799.4        156.2       1,014.0      69.7
-   ``pass_*_tag``         15    875.8        182.5       1,043.6      81.9
-   ``pass_*_valid``       1     770.0        282.3       978.1        155.9
-   ``ring_*_addr``        4     9,198.7      216.6       9,528.7      139.3
-   ``ring_*_data``        32    9,517.1      241.3       9,690.6      145.5
-   ``ring_*_hop``         8     9,081.2      272.4       9,475.2      154.9
-   ``ring_*_valid``       1     9,333.6      224.8       9,587.9      148.5
-   ``ring_*_write``       1     9,373.1      197.0       9,609.0      125.2
+   ``pass_*_data``        256   790.4        178.6       1,012.8      80.6
+   ``pass_*_tag``         15    897.5        195.4       1,050.3      88.1
+   ``pass_*_valid``       1     778.1        301.7       981.5        156.2
+   ``ring_*_addr``        4     9,147.8      268.9       9,501.3      160.5
+   ``ring_*_data``        32    9,518.1      241.5       9,690.4      143.6
+   ``ring_*_hop``         8     9,140.8      251.1       9,494.8      146.2
+   ``ring_*_valid``       1     9,298.3      253.0       9,581.7      151.1
+   ``ring_*_write``       1     9,361.7      235.1       9,594.9      164.2
    ====================== ===== ============ =========== ============ ===========
 
 Setup and hold are met on every link at both corners. The tightest figure is the hold slack of
-the pass-through data at FF, 69.7 ps.
+the pass-through data at FF, 80.6 ps.
 
 The row check was not run for four instances. A row of four has three links, each from the east
 output registers of one instance to the west input registers of the next. Every port is registered,
@@ -276,10 +273,10 @@ The load-store and ray-intersection unit on the south edge must follow these rul
 ======
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, each stitched by placement
-within its clock domain. The chains of run 48 are listed
+within its clock domain. The chains of run 50 are listed
 below, as the scan shift simulation of its routed netlist traced and measured them.
 
-.. table:: Scan chains, run 48
+.. table:: Scan chains, run 50
 
    ========= ============ ========= ===============================================
    Chain     Clock        Flops     Output
@@ -299,32 +296,32 @@ clock gates are open while ``scan_en`` is high, and the reset pins act directly 
 shift simulation held both resets high. The port budgets in shift mode are the functional shares
 of the 10 ns period: 3.5 ns west and east, 4.5 ns north (``scan_in`` and ``scan_out`` included)
 and 5.0 ns south, from the mean clock arrival, with 0 ns minimum delays. In functional use
-``scan_en`` and ``scan_mode`` are low. In run 48, shift mode meets setup at every corner (667.6 ps
-at SS) and hold at every corner (+8.5 ps at FF, the same figure as the functional mode).
+``scan_en`` and ``scan_mode`` are low. In run 50, shift mode meets setup at every corner (654.9 ps
+at SS) and hold at every corner (+8.8 ps at FF, the same figure as the functional mode).
 
 5 Power
 =======
 
-Sign-off's power check reports 50.5 mW at SS in run 48, on the routed netlist with extracted
-parasitics and the activity of the testbench's sustained workload over 6,874 ns (347.2 nJ). The
+Sign-off's power check reports 50.4 mW at SS in run 50, on the routed netlist with extracted
+parasitics and the activity of the testbench's sustained workload over 6,864 ns (345.6 nJ). The
 SRAMs' views are typical only, so their share is an estimate. The check also adds the 2 mW that
 the IR budget takes for each SRAM to the power of its view. The parts are listed below.
 
-.. table:: Power on the workload at SS, run 48
+.. table:: Power on the workload at SS, run 50
 
    ========================================== ========= ==========================================
    Part                                       mW        Source
    ========================================== ========= ==========================================
-   Clock network                              3.3       standard cells, SS views
+   Clock network                              3.2       standard cells, SS views
    Registers                                  4.1       standard cells, SS views
-   Combinational cells                        8.4       standard cells, SS views
+   Combinational cells                        8.3       standard cells, SS views
    SRAMs, eight                               18.8      their views, 2.35 mW each (estimate)
    SRAM allowance, 2 mW each                  16.0      added by the sign-off configuration
-   Total                                      50.5      the parts, rounded, add up to 50.6
+   Total                                      50.4      the parts, rounded, add up to 50.4
    ========================================== ========= ==========================================
 
 The SRAMs' share is therefore 18.8 mW by their views, or 34.8 mW with the allowance that the
-sign-off figure includes. Leakage is 2.3 mW of the total.
+sign-off figure includes. Leakage is 2.2 mW of the total.
 
 6 Building the views
 ====================
@@ -356,25 +353,25 @@ below.
 ``make view-check`` compares each Liberty view with the macro's extracted timing, and
 ``make row-check`` times the two-instance row of section 2.2. ``make publish-views`` copies the LEF
 abstract and the six Liberty views to ``views/``, and ``signoff`` confirms that a build gives the
-committed ones again. The times of run 48, at the pinned 8 threads beside other runs for its first
-two hours, are listed below, read from its stage logs and file times.
+committed ones again. The times of run 50, at the pinned 8 threads, are listed below, read from
+its stage logs and file times. Its ECO stage ran a third time from its routed database (runs
+record of the floorplan candidates, section 36); the figure is that run's.
 
-.. table:: Build times, run 48
+.. table:: Build times, run 50
 
    ======================================================= ==================
    Step                                                    Time
    ======================================================= ==================
    Synthesis                                               2 min
-   Floorplan, placement and clock tree                     22 min
-   Global route and its repair                             12 min
-   Detailed route                                          2 h 11 min
-   ECO on the routed database, with its route              1 h 3 min
-   Fill, final report and GDS                              4 min
-   ``make views`` (SS, TT, FF and abstract)                9 min
-   ``signoff run``, with the own checks beside it          18 min
-   ``make view-check``, within that                        3 min
-   ``make row-check``, within that                         under 1 min
+   Floorplan, placement and clock tree                     24 min
+   Global route and its repair                             17 min
+   Detailed route                                          3 h 56 min
+   ECO on the routed database, with two probe routes and   1 h 45 min
+   its own route
+   Fill, final report and GDS                              6 min
+   ``make views`` (SS, TT, FF and abstract)                12 min
+   ``signoff run``, with the own checks beside it          23 min
    ======================================================= ==================
 
-The whole ``make signoff`` took 4 h 20 min. Run 49 took 5 h 20 min for the same work on a slower machine (global route 23 min,
-detailed route 2 h 28 min, ECO 1 h 16 min).
+These add up to 7 h 5 min for a ``make signoff`` from an empty build. Runs 48 and 49 took 4 h 20
+min and 5 h 20 min, with detailed routes of 2 h 11 min and 2 h 28 min.

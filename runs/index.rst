@@ -195,9 +195,13 @@ included. A dash means that the stage did not reach that figure.
                              v1.1, as
                              run 48)
    50    cb1a2bd   base      5_2 route   +70.0      0         +10.0     0         0       21,058
-                             (ECO
-                             stopped,
-                             DRT-1231)
+                             (GRT
+                             repair)
+   50    cb1a2bd   base      6_final     +18.5      0         +8.8      0         0       21,103
+                             (signoff
+                             FAIL:
+                             gatesim,
+                             slew)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -334,6 +338,10 @@ Records:
   PASS, with every output and figure the same as run 48's. DRC is the router's count.
 - Run 50: floorplan-candidates.rst, section 36. ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in
   a clean clone of ``4e9b39b`` (RTL ``cb1a2bd``, the two mends) from an empty build at the pinned
-  8 threads. Timing is the repair's at global route, on global-route parasitics; DRC is the
-  router's count after 41 iterations; area is the global route's, before its repair. Its ECO
-  stopped with DRT-1231 in the router's iteration 1, so it has no final database.
+  8 threads. The 5_2 route row gives the repair's timing at global route, on global-route
+  parasitics, the router's count after 41 iterations and the global route's area before its
+  repair. Its ECO stopped with DRT-1231 in the router's iteration 1; taken a third time from the
+  routed database with the ``flow/eco.tcl`` of ``7cea7d1`` it ran through, and ``make signoff``
+  then ran on the clone checked out at ``9d10e49``. The 6_final row gives ``signoff``'s slack
+  figures and the final report's area; DRC is the ECO router's count. SIGNOFF FAIL on gatesim
+  (power-on on the synthesized netlist) and electrical (one pin's slew).

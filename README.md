@@ -9,45 +9,41 @@ and shift operations, and merges the results back into thread order. A 512-bit e
 return path and a register ring pass through from west to east, so that four instances abut in a
 row.
 
-![crf routed (run 48): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run48_routed.png)
+![crf routed (run 50): SRAM columns A and B at the west edge and C and D at the east edge, logic region L between them and the north strip, wires on M2 to M7, no violation markers](runs/crf_run50_routed.png)
 
-The RTL at `cb1a2bd` mends two faults of release 1.1's RTL: a matched writeback that had aged
-could wait for as long as a stream of instructions writing its partial half-bank ran, and
-`inst_ready` was low in the first cycle after a one-sample core reset taken during a drain
-(interface specification, sections 4 and 9). The bench's tests of both fail on release 1.1's RTL
-and pass on the present RTL, the timing model follows the new writeback priority, and `signoff`'s
-lock, design, bench, mutants and coverage checks pass on it (CI at `4e9b39b`). **The mended RTL
-has no signed-off layout yet.** Run 50, `make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean
-clone of `4e9b39b` at the pinned 8 threads, synthesized it to 51,757 cells, met timing after the
-repair at global route with no overflow, and routed it to zero violations after 41 router
-iterations; its ECO on the routed database then stopped with DRT-1231 (a pin without access
-point) in the router's second iteration (`runs/floorplan-candidates.rst`, section 36). Its GDS,
-views, own checks and `signoff run` were not reached. Until they are, the layout,
-the views in `views/` and every layout figure below are release 1.1's, of the RTL before the
-mends (`d8b22d1`).
+**The macro is not signed off.** The layout, the views in `views/` and the layout figures below
+are run 50's, of the present RTL (`cb1a2bd`). Run 50 was `make signoff SIGNOFF_ARGS="-j 8 --record"`
+in a clean clone of `4e9b39b` from an empty build at the pinned 8 threads. Its ECO stage was taken
+again from its routed database with the `flow/eco.tcl` of `7cea7d1`, and `make signoff
+SIGNOFF_ARGS="-j 8 --record"` then ran on that clone checked out at `9d10e49`, where every flow
+stage was up to date (`runs/floorplan-candidates.rst`, section 36). The design routed to zero
+violations; the ECO on the routed database swapped 86 clock buffers of the EX branch to their
+threshold twins, repaired the setup, hold and slew misses that it saw and routed its changes to
+zero violations. Every own check passed. `signoff run` gave **SIGNOFF FAIL**: 26 checks passed and
+two failed, and both now stand in `signoff/pending` with their figures:
 
-Release 1.1 is the commit tagged `v1.1` (`c16c8d9`). Run 49 is its sign-off run:
-`make signoff SIGNOFF_ARGS="-j 8 --record"` in a clean clone of `c16c8d9` from an empty build, at
-the pinned 8 threads, gave **SIGNOFF PASS** (28 passed; lock, frozen, antenna, levels, faults and
-record not applicable) and every own check passed (`runs/floorplan-candidates.rst`, section 35).
-It repeated run 48 (`18f40a6`, the same flow inputs; sections 32 and 33) stage for stage: the same
-routed netlist, DEF and SPEF, the same views, byte for byte the committed ones, and the same
-figures. The design routed to zero violations, and the ECO on the routed database swapped 37
-clock buffers of the EX branch to their threshold twins, repaired the last setup, hold and slew
-misses and routed its changes to zero violations; the collector to lane result skew is 14.4 ps
-against 20 ps. `signoff run --release` passed on run 48's database with these views (29 passed,
-section 33) and on run 49's own database (29 passed, section 35). `signoff/pending`
-is empty. The figures below name run 48, whose outputs run 49 repeated exactly.
+- gatesim: on the synthesized netlist, the ring test with a random initial state (seed 2) reads
+  `CONFIG` 3 after power-on where 1 is expected. With both resets low from time 0, the core leaves
+  its reset at about 28 ns, while the ring node's reset takes effect only at its `ring_clk` edge at
+  38 ns; at its 28 ns edge the ring node, still in its power-up state, raised a request carrying a
+  change, which the core drained and applied (swizzle 1). This is a weakness of the RTL's power-on
+  behaviour (`crf_cfg` and `crf_ring`, unchanged since release 1.0), not of the layout; the
+  check's other 23 items pass, the final netlist's included. It needs an RTL change or a stated
+  power-on order of the two resets, and the bench's power-on sequence holds `rst_n` low for 20
+  `clk` cycles only.
+- electrical: one scan input, `u_core.u_collector.gen_operand[3].operand[62]$_DFF_P_/SI`, has a
+  slew of 0.3219 ns at SS against 0.32 ns in both modes. The ECO repairs slew before its route, and
+  the route left this net over.
 
-Release 1.0 (`v1.0`, `bf1c352`, run 44's database) left the collector to lane result skew open at
-26.2 ps.
+`signoff run --release` was not run, since its bars allow nothing open. No ECO script or patch was
+retired: the flow's ECO stage (`flow/eco.tcl`, with `tap_trim.tcl` and `branch_trim.tcl`) runs in
+every build. The last signed-off release is 1.1 (`c16c8d9`, runs 48 and 49), of the RTL before
+`cb1a2bd`; its records stay in `runs/`.
 
-The layouts of runs 11 to 49 are of the RTL at `d8b22d1`; the mends of `cb1a2bd` change no port,
-clock or memory. The outline is the one that the 48% derivation gave: a die of 242.136
-by 120.960 um (29,288.8 um2) and a core of 239.976 by 118.800 um. The flow uses the paired column
-plan (columns A and B at the west edge, C and D at the east edge, one logic region L between B
-and C, no rows in the channels beside A and D), with the M7 supply straps kept off the writeback
-pins.
+The outline is the one that the 48% derivation gave: a die of 242.136 by 120.960 um (29,288.8
+um2) and a core of 239.976 by 118.800 um. The flow uses the paired column plan (columns A and B at
+the west edge, C and D at the east edge, one logic region L between B and C, no rows in the
+channels beside A and D), with the M7 supply straps kept off the writeback pins.
 
 ## Targets and results
 
@@ -58,30 +54,30 @@ rests on the kit's typical-only SRAM view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +14.1 ps in `signoff`'s slack check on the routed design after the ECO, extracted parasitics, every endpoint met (TNS 0). Before the ECO -1.8 ps on 1 of 28,483 endpoints (runs 41, 44 and 48 alike) | run 48 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 1.25 ns, slack >= 0 | +18.5 ps in `signoff`'s slack check on the routed design after the ECO, extracted parasitics, every endpoint met. Before the ECO -16.3 ps (TNS -119.6 ps) on the ECO's own extraction | run 50 |
 | Ring clock | 10 ns | met after the clock tree | run 15 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +8.5 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 71 hold buffers | run 48 |
-| Cells | about 52,000, ceiling 104,000 | 52,032 standard cells and 8 SRAMs at synthesis; 60,165 placed cells in the routed design, taps and fill excluded | runs 11 and 48 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +8.8 ps, the worst of every corner and both modes in `signoff`'s slack check, after the ECO's 138 hold buffers | run 50 |
+| Cells | about 52,000, ceiling 104,000 | 51,749 standard cells and 8 SRAMs at synthesis; 60,529 placed cells in the routed design, taps and fill excluded | run 50 |
 | Lanes | 6 to 8 | 8 | runs 1 and 2 |
-| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload`, CI at `4e9b39b` |
-| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload`, CI at `4e9b39b` |
-| Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.95% by that rule with the placed taps, 49.29% over the paired plan's own free core (run 40) | runs 11 and 40 |
+| Full-warp issue interval | at most 100% of ceil(16/L) | 100% | bench `test=workload` in run 50's `signoff run` |
+| Issue interval of at most L threads | at most 100% of 1 cycle | 100% | bench `test=workload` in run 50's `signoff run` |
+| Starting utilization | 48% | 48.06% as derived, frozen with the outline (run 11); 47.92% by that rule with the placed taps, 49.26% over the paired plan's own free core (run 50) | runs 11 and 50 |
 | Outline | rectangle about 2:1 | 242.136 x 120.960 um (29,288.8 um2), frozen | run 11 |
-| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 22 detailed-route iterations, and the ECO's route 0 after 8; 881,600 um of wire | run 48 |
-| SLVT share | at most 35% of cells | 14.51% of 60,165 cells in the routed design (layout-check's count) | run 48 |
-| Clock insertion delay | 350 ps at SS | 344.2 ps routed, extracted (SRAM clock pins from 276.1 ps) | run 48 |
-| Clock skew, SRAMs included | 80 ps at SS | 68.1 ps over 8,520 sinks, routed, extracted | run 48 |
-| Port registers from the mean arrival | within 30 ps | 21.6 ps, 0 of 2,239 over | run 48 |
-| Collector to lane result skew | under 20 ps | 14.4 ps routed after the ECO (means 329.4 and 332.1 ps); 33.6 ps before the ECO's threshold swaps, 14.5 ps after them on the extracted clock | run 48 |
-| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%) on the worse rail in `signoff`'s ir check, every M7 strap an ideal supply | run 48 |
-| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF, every arc within 10 ps of the extracted timing (view-check passes); committed under `views/` | run 48 |
-| Two-instance row at SS and FF | setup and hold met | met with run 48's views: worst setup 770.0 ps at SS and 978.1 ps at FF (`pass_valid`), worst hold 156.2 ps at SS and 69.7 ps at FF (`pass_data`) | run 48 |
-| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 48 |
-| Four-state reset check | no control output unknown | pass, 0 misses | `make xcheck` in run 48 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%), on release 1.1's RTL and on the present RTL | run 48; CI at `4e9b39b` |
-| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%), on release 1.1's RTL and on the present RTL | run 48; CI at `4e9b39b` |
-| Power | no target | 50.5 mW on the bench's workload at SS (`power_mw=50.509`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 48 |
-| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` of `v1.1` (`c16c8d9`) from a clean checkout, 28 checks passing, rebuilt included; `signoff run --release` on run 49's database, 29 passing (and on run 48's); antenna N/A (no rules in the kit) | runs 49 and 48 |
+| Routing layers | M1 to M7 | M2 to M7. No overflow after global route; 0 violations after 41 detailed-route iterations, and the ECO's route 0 after 12; 894,941 um of wire | run 50 |
+| SLVT share | at most 35% of cells | 11.81% of 60,529 cells in the routed design (layout-check's count) | run 50 |
+| Clock insertion delay | 350 ps at SS | 349.1 ps routed, extracted (SRAM clock pins from 274.8 ps) | run 50 |
+| Clock skew, SRAMs included | 80 ps at SS | 74.3 ps over 8,520 sinks, routed, extracted | run 50 |
+| Port registers from the mean arrival | within 30 ps | 28.0 ps, 0 of 2,235 over | run 50 |
+| Collector to lane result skew | under 20 ps | 17.8 ps routed after the ECO (means 325.9 and 324.4 ps); 46.6 ps before the ECO's threshold swaps, 16.1 ps after them on the extracted clock | run 50 |
+| Static IR drop per rail | 2% at SS, SRAMs at 2 mW | 8.7 mV (1.38%) on the worse rail in `signoff`'s ir check, every M7 strap an ideal supply | run 50 |
+| Liberty views against extracted timing | within 10 ps | late and early views at SS, TT and FF, every arc within 0.3 ps of the extracted timing (view-check passes); committed under `views/` | run 50 |
+| Two-instance row at SS and FF | setup and hold met | met with run 50's views: worst setup 778.1 ps at SS and 981.5 ps at FF (`pass_valid`), worst hold 178.6 ps at SS and 80.6 ps at FF (`pass_data`) | run 50 |
+| Scan shift through every chain | every chain | 9 of 9 chains, 8,737 flops, on the routed netlist | run 50 |
+| Four-state reset check | no control output unknown | pass, 0 misses (RTL) | `make xcheck` in run 50 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | `signoff`'s mutants check passes (100% and 100%) | run 50 |
+| Coverage | 90% of lines and branches | `signoff`'s coverage check passes (100% and 100%) | run 50 |
+| Power | no target | 50.4 mW on the bench's workload at SS (`power_mw=50.352`); the SRAMs' share 34.8 mW (their views' figures and the specification's 2 mW for each, an estimate: the views are typical only) | run 50 |
+| DRC, LVS, antennas, full sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL in run 50's `make signoff`, 26 checks passing (DRC, LVS, slack, IR and rebuilt among them); gatesim (power-on on the synthesized netlist) and electrical (one pin's slew 0.3219 ns against 0.32 ns) fail and stand in `signoff/pending`; antenna N/A (no rules in the kit); `signoff run --release` not run | run 50 |
 
 ## Test command
 
@@ -123,7 +119,7 @@ thread count: run 17's synthesis, floorplan, placement and clock tree, made with
 and run 15's byte for byte, and run 19's repeat run 17's global route on a new machine. Run 19 ran
 global routing and everything after it with 12 (`make signoff NUM_CORES=12`), run 29 its
 route stage with 12, and run 36 its route stage, fill, final report and GDS with 12 and its
-`signoff run` with `-j 4`. Runs 40, 41, 44 and 48 ran every stage with the pinned 8. `make signoff` runs
+`signoff run` with `-j 4`. Runs 40, 41, 44, 48, 49 and 50 ran every stage with the pinned 8. `make signoff` runs
 `signoff run` with `SIGNOFF_ARGS` (`-j 8` unless set; run 19 added `--record`) beside the own
 checks, and prints its log when both are done.
 
@@ -141,35 +137,36 @@ checks, and prints its log when both are done.
 | `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the LEF abstract and the Liberty views at SS, TT and FF (late and early) of run 48, generated by `make views` and copied by `make publish-views`; `signoff` confirms that a build gives them again |
+| `views/` | the LEF abstract and the Liberty views at SS, TT and FF (late and early) of run 50, generated by `make views` and copied by `make publish-views`; `signoff` confirms that a build gives them again |
 
 ## Open items
 
-- The mended RTL (`cb1a2bd`) has no signed-off layout. Run 50 (section 36 of
-  `runs/floorplan-candidates.rst`) routed it to zero violations and met timing at global route,
-  but its ECO's router stopped with DRT-1231 in iteration 1, at
-  `u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D`, after a probe of one iteration had run
-  through. The flow's probes now route as many iterations as the ECO's route (`flow/eco.tcl`).
-  Taken again from run 50's routed database with that change, the first probe stopped at the
-  same pin in iteration 1, on `u_core.merge_row[2]`, a net that the ECO had not changed, which
-  then lost its wires for the second probe; the second probe ran past the point of that stop in iteration 1 and was ended 30% into it, with the rest of the ECO. `scripts/access_trace.py` lists no pin on
-  run 50's routed database.
-  The ECO stage, fill, GDS, views, own checks and `signoff run` are still to be run; a run from an empty build
-  took 4 h 20 min and 5 h 20 min in runs 48 and 49, and run 50's detailed route alone took 3 h 55 min.
-  Until then `views/`, `runs/signoff.csv` and the layout figures are release 1.1's (run 48).
-- The ECO's router stops with DRT-1231 (a pin without access point) at
-  `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE` on a net that the ECO does not change
-  (`scan_en_tree_0_0_3_2_2_net`), in runs 42, 43, 44, 47 and 48. The cause is traced
-  (`runs/floorplan-candidates.rst`, section 34): the net's wire is split, with a truncated end,
-  at x = 103.740 um on the pin's own M2 bar, a boundary of the router's first-iteration worker
-  boxes, and all of the pin's access points lie east of it, so the worker west of the boundary
-  takes in the pin and finds no access point in its box. `scripts/access_trace.py` lists such
-  pins on a routed database and lists exactly this one on run 48's, and none on run 50's. The
-  flow still finds such pins by probe routes, each in a session of its own, and drops their
-  nets' wires before its own route; the trace has not replaced the probes in a run. Up to run 50
-  each probe routed one iteration (about 13 minutes and 21 GB at 7 threads); a probe now routes
-  as many iterations as the ECO's route, which makes the ECO stage longer by at least one such
-  route; its first use, run 50's second ECO, was ended during its second probe.
+- Power-on: the core can apply a configuration change that the ring node requests from its
+  power-up state before the ring node's reset takes effect (first item of the sign-off misses
+  above, `signoff`'s gatesim on run 50's synthesized netlist, seed 2). The core's `armed` flag does
+  not stop it, since the request was low while the core was in reset and rises after. The bench's
+  power-on sequence releases `rst_n` 20 `clk` cycles (25 ns) after both resets assert, before the
+  ring domain's synchronizer has put the ring node into reset. The interface specification states
+  no power-on order of the two resets. No test of the RTL bench shows it (its random initial states
+  did not give that request), and no RTL change or rule has been made for it.
+- The ECO repairs slew before its route and does not time the routed result, so a net that its
+  route changes can end over the limit: run 50 left one scan input at 0.3219 ns against 0.32 ns
+  (second item of the sign-off misses above), which the flow's final report shows as well
+  (321.88 ps). The ECO has no post-route slew repair and no slew margin.
+- The ECO's router stops with DRT-1231 (a pin without access point) on nets that the ECO does not
+  change: at `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE`
+  (`scan_en_tree_0_0_3_2_2_net`) in runs 42, 43, 44, 47 and 48, and at
+  `u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D` (`u_core.merge_row[2]`) in router
+  iteration 1 of run 50's ECO. The cause of the first is traced (`runs/floorplan-candidates.rst`,
+  section 34): the net's wire is split, with a truncated end, at x = 103.740 um on the pin's own
+  M2 bar, a boundary of the router's first-iteration worker boxes, and all of the pin's access
+  points lie east of it, so the worker west of the boundary takes in the pin and finds no access
+  point in its box. `scripts/access_trace.py` lists such pins on a routed database: exactly that
+  one on run 48's, and none on run 50's, so the second stop is not of that kind and is not traced.
+  The flow finds such nets by probe routes, each in a session of its own and of as many iterations
+  as the ECO's own route, and drops their wires before its route. In run 50 the first probe
+  stopped in iteration 1 and the second ran through (12 iterations, 34 min), so the ECO stage took
+  1 h 45 min, of which 44 min were its own route of the same 12 iterations.
 - The ECO's threshold swaps must come before any edit by the resizer in its session: once
   `insert_buffer` has run, a swap makes the timer estimate the nets on the swapped pins again,
   and a parent net then read no wire at all (section 32 of `runs/floorplan-candidates.rst`). The
@@ -179,13 +176,13 @@ checks, and prints its log when both are done.
   registers on its own, so whole subtrees arrive apart (33.6 ps routed before the ECO, each leaf
   net within 1.7 ps). The ECO's threshold swaps correct that after routing; the tree itself is
   not built to the 20 ps budget.
-- Hold at FF is +8.5 ps after the ECO (run 48). The ECO repairs hold to a 10 ps margin on its
+- Hold at FF is +8.8 ps after the ECO (run 50). The ECO repairs hold to a 10 ps margin on its
   own extraction before its route; the flow repairs hold to 10 ps at global route, and a larger
   margin there buffers thousands of scan inputs (6,306 buffers at 20 ps, first router iteration
   126,674 against 59,182, run 40).
-- Starting utilization: the outline was sized for 48% (47.95% by that rule with the real taps).
+- Starting utilization: the outline was sized for 48% (47.92% by that rule with the real taps in run 50).
   In the paired plan the halos of columns B and C no longer overlap, so the same cells and taps
-  take 49.29% of the plan's own free core. The layout check holds the outline to its rule and
+  take 49.26% of the plan's own free core (run 50). The layout check holds the outline to its rule and
   reports the plan's figure.
 - Run 38 (channel rows kept) left 2,669 of its 2,966 router violations at the north-west corner
   where the west ports' nets enter above column A; a spread of those pins was not tried, since
@@ -209,8 +206,8 @@ checks, and prints its log when both are done.
   it to run 28's critical-net order, and no run had it alone); run 28's clock tree and its
   repair, which was stopped; the heads of run 27's tree, and why its setup TNS grew against run
   24's (`runs/floorplan-candidates.rst`, sections 8 and 11).
-- `signoff`'s ir check judged the present grid on run 36's, run 41's and run 44's routed databases:
-  1.38% (8.7 mV) on each, pass.
+- `signoff`'s ir check judged the present grid on run 36's, 41's, 44's, 48's and 50's routed
+  databases: 1.38% (8.7 mV) on each, pass.
 - The router's 252,550 violations after run 19's repair at global route are traced to the 6,327
   repair cells legalized into bins that were already full: at equal utilization such bins held two
   to three times the markers (`runs/floorplan-candidates.rst`, section 5). The trace counts the
@@ -228,7 +225,7 @@ checks, and prints its log when both are done.
   `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
   (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
   20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, and in 1,288 s on `7cea7d1` beside run 50's second ECO, over its 20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
+  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, and in 1,288 s on `7cea7d1` beside run 50's second ECO and in 1,308 s on `8cfd513` beside its third, both over the 20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
   scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
   longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
   `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
@@ -239,7 +236,8 @@ checks, and prints its log when both are done.
   Each is listed with its launching register, and `signoff` times them in its own run.
 - The four-state check runs on the RTL. On a Yosys netlist the ring domain's request flop stays
   unknown until the ring reset takes effect, about 20 ns after the core reset in that testbench,
-  and X-pessimism spreads it. In hardware the core's armed flag discards such a request.
+  and X-pessimism spreads it. The core's `armed` flag does not discard such a request if it rises
+  after the core's reset has ended (the power-on item above).
 - The flow targets keep a SHA-256 manifest of each stage's inputs (`scripts/stage_stamps.py`) and
   date a kept result up to date when its inputs are unchanged. In run 17's clone it stamped the 17
   stages through placement after each pull and reran only the stages whose inputs had changed.
