@@ -73,3 +73,8 @@ $(CRF_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/grt_repair.tcl \
                                $(FLOW_DIR)/tap_trim.tcl
 $(CRF_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/tap_trim.tcl \
                                   $(FLOW_DIR)/branch_trim.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+include $(FLOW_DIR)/finish.mk

@@ -106,8 +106,8 @@ clock_period.txt                                            constraints/crf_func
 
 6_final.sdc                   5_route.sdc
 
-logs/6_report.log             6_1_fill.odb
-6_final.odb                   6_1_fill.sdc
+logs/6_report.log             6_1_fill.odb                  flow/finish.mk
+6_final.odb                   6_1_fill.sdc                  flow/final_swap.tcl
 6_final.def
 6_final.v
 (6_final.spef)

@@ -1,0 +1,124 @@
+# ============================================================================
+# final_swap.tcl: Quinebaug-CRF slew repair on the routed database
+# ============================================================================
+# Sourced by ORFS's final report ahead of its own writes and extraction
+# (PRE_FINAL_REPORT_TCL, which the top Makefile sets), on the filled,
+# routed database. The ECO (eco.tcl) repairs slew before its own route, and
+# that route can leave a net over the limit: run 50 left one scan input at
+# 321.88 ps against 320 ps. Here the routed wires are extracted in a session
+# of their own, and each cell that drives a pin over its slew limit takes its
+# faster threshold twin (R to L to SL). A twin has the same footprint and
+# pins, so every wire stays and nothing needs routing again. The final
+# report then extracts and times the result as before. A pin that is still
+# over once its driver is SLVT, or whose driver has no twin, stops the stage.
+
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+# extract_parasitics drops the detailed router's patches from the database
+# that it reads, so the routed database is extracted in a session of its own.
+if {[info exists ::env(CRF_EXTRACT_DB)]} {
+  read_db $::env(CRF_EXTRACT_DB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(CRF_EXTRACT_SPEF)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Slew misses on the extracted wires
+# ----------------------------------------------------------------------------
+# Pins over their max slew limit at any corner, from the timer's own report.
+proc crf_final_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "final_swap.tcl: unread line of the slew report: $line"
+    }
+  }
+  return $pins
+}
+
+# The instance that drives the net on a pin named as the timer reports it.
+proc crf_final_driver {block pin} {
+  set slash [string last / $pin]
+  set name  [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+  set inst  [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "final_swap.tcl: $pin names no cell"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "final_swap.tcl: $pin names no connected pin"
+  }
+  set drivers {}
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers [$term getInst]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "final_swap.tcl: the net on $pin has [llength $drivers] cell drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc crf_final_timing {spef} {
+  estimate_parasitics -placement
+  read_spef $spef
+}
+
+proc crf_final_swap {} {
+  set block [ord::get_db_block]
+  set spef  $::env(RESULTS_DIR)/6_1_fill_swap.spef
+  set ::env(CRF_EXTRACT_DB)   $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::env(CRF_EXTRACT_SPEF) $spef
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  log_cmd exec $exe -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [info script] >@stdout 2>@stderr
+  unset ::env(CRF_EXTRACT_DB) ::env(CRF_EXTRACT_SPEF)
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  crf_final_timing $spef
+  set faster {R L L SL}
+  set swaps 0
+  for {set round 1} {1} {incr round} {
+    set pins [crf_final_slew_pins]
+    puts "final_swap: round $round, [llength $pins] pins over their slew limit: $pins"
+    if {![llength $pins]} {
+      break
+    }
+    set done {}
+    foreach pin $pins {
+      set inst [crf_final_driver $block $pin]
+      set name [$inst getName]
+      if {$name in $done} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt] || ![dict exists $faster $vt]} {
+        error "final_swap.tcl: $pin is over its slew limit, and its driver $name ($master)\
+               has no faster threshold twin"
+      }
+      set twin ${stem}[dict get $faster $vt]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      puts "final_swap: $name $master to $twin, for $pin"
+      lappend done $name
+      incr swaps
+    }
+    # The swaps keep every wire, so the same extraction times them.
+    crf_final_timing $spef
+  }
+  file delete $spef
+  puts "final_swap: $swaps threshold swaps"
+}
+
+crf_final_swap
