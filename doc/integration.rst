@@ -21,8 +21,9 @@ plan, of the present RTL, routed to zero violations and repaired by the scripted
 database, which also swaps the EX branch's clock buffers to their threshold twins (runs record of
 the floorplan candidates, section 36). Every own check passes on it. Sign-off's verdict on it is
 SIGNOFF FAIL on two checks, which stand open (README): a configuration change requested by the
-ring node from its power-up state, applied by the core at power-on on the synthesized netlist, and
-one scan input's slew of 0.3219 ns against 0.32 ns. The macro is therefore not signed off. The
+ring node from its power-up state, applied by the core at power-on on the synthesized netlist with
+a bench that released the core reset before the ring reset took effect (the power-on order of
+section 3 now forbids that), and one scan input's slew of 0.3219 ns against 0.32 ns. The macro is therefore not signed off. The
 views in ``views/`` are run 50's, and the pin tables of section 1 are read from its abstract,
 which has the same pins as run 40's. Where a figure was not measured, the text says so.
 
@@ -249,6 +250,14 @@ can leave reset one cycle apart. What a reset of one domain alone does at the po
 
 A reset of one instance never disturbs the rest of the row, because the pass-through and ring
 forwarding registers have no reset.
+
+At power-on both resets are asserted together with both clocks running, and ``rst_n`` is released
+only after ``ring_rst_n`` has been sampled low at four rising edges of ``ring_clk`` (at 100 MHz,
+50 ns after both resets assert is enough, allowing for a first sample that the synchronizer
+resolves high), by which edge the ring node is in reset (interface specification, section 9).
+``ring_rst_n`` may be released before or after ``rst_n``. The block has no guard against the
+other order: a core that leaves its reset first can take a request that the ring node raises from
+its power-up state, and apply a configuration that was never written.
 
 The synchronizer's output register repeats each sample of the pin two rising edges later, so a
 domain is in reset for exactly as many cycles of its own clock as its pin was sampled low. A

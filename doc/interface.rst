@@ -365,6 +365,14 @@ cycles. One cycle clears every register that has a reset, so the outcome is that
 for one ``ring_clk`` cycle does not act on the word that passes it in that cycle. A pulse that no
 rising edge samples low has no effect.
 
+At power-on the registers of both domains hold unknown values until each domain's reset takes
+effect. Both resets are asserted together at power-on, with both clocks running, and ``rst_n`` is
+released only after ``ring_rst_n`` has been sampled low at four rising edges of ``ring_clk``, by
+which edge the ring node is in reset. ``ring_rst_n`` may be released before or after ``rst_n``.
+If the core leaves its reset before the ring node is in reset, a request that the ring node
+raises from its power-up state can reach the core, which then applies a configuration that was
+never written.
+
 In functional use ``scan_mode`` and ``scan_en`` are low. With ``scan_mode`` high the reset
 synchronizers are bypassed and the pin drives the output register directly.
 

@@ -875,7 +875,10 @@ module crf_tb;
   // Core domain: every falling edge of clk
   // ==========================================================================
 
-  always @(negedge clk) begin
+  // A falling edge at time 0 comes from the clock's initial value, which a random or all-ones
+  // start sets to 1; no rising edge has gone before it and the design has sampled nothing, so it
+  // is not a cycle. Counting it would put the reset model one cycle ahead of the design.
+  always @(negedge clk) if ($time > 0) begin
     cycle++;
     track_core_reset();
     check_core_outputs();
@@ -996,7 +999,8 @@ module crf_tb;
     ring_expected_armed  = 1'b1;
   endfunction
 
-  always @(negedge ring_clk) begin
+  // As for clk, a falling edge of ring_clk at time 0 is not a cycle.
+  always @(negedge ring_clk) if ($time > 0) begin
     track_ring_reset();
     check_ring_output();
     drive_ring();
@@ -1745,8 +1749,11 @@ module crf_tb;
     for (int index = 0; index < 5; index++)
       random_state[index] = 32'h9E37_79B9 * (32'(seed) * 8 + 32'(index) + 1);
 
-    // power-on resets, released in the order core then ring
-    wait_cycles(20);
+    // Power-on: both resets are held from time 0, and rst_n is released only after ring_rst_n
+    // has been sampled low at four rising edges of ring_clk, when the ring node is in reset
+    // (interface specification, section 9). The ring reset is released after the core's.
+    wait_ring_cycles(4);
+    wait_cycles(2);
     core_reset_hold = 1'b0;
     wait_ring_cycles(3);
     ring_reset_hold = 1'b0;

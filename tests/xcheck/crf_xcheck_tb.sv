@@ -504,6 +504,10 @@ module crf_xcheck_tb;
         @(negedge clk);
         rst_n = 1'b0;
         repeat (6) @(negedge clk);
+        // rst_n is released only after ring_rst_n has been sampled low at four ring_clk edges
+        // (interface specification, section 9)
+        wait (ring_low_run >= 4);
+        @(negedge clk);
         rst_n        = 1'b1;
         core_traffic = 1'b1;
       end

@@ -22,15 +22,18 @@ threshold twins, repaired the setup, hold and slew misses that it saw and routed
 zero violations. Every own check passed. `signoff run` gave **SIGNOFF FAIL**: 26 checks passed and
 two failed, and both now stand in `signoff/pending` with their figures:
 
-- gatesim: on the synthesized netlist, the ring test with a random initial state (seed 2) reads
-  `CONFIG` 3 after power-on where 1 is expected. With both resets low from time 0, the core leaves
-  its reset at about 28 ns, while the ring node's reset takes effect only at its `ring_clk` edge at
-  38 ns; at its 28 ns edge the ring node, still in its power-up state, raised a request carrying a
-  change, which the core drained and applied (swizzle 1). This is a weakness of the RTL's power-on
-  behaviour (`crf_cfg` and `crf_ring`, unchanged since release 1.0), not of the layout; the
-  check's other 23 items pass, the final netlist's included. It needs an RTL change or a stated
-  power-on order of the two resets, and the bench's power-on sequence holds `rst_n` low for 20
-  `clk` cycles only.
+- gatesim: on run 50's synthesized netlist, the ring test from a random initial state (seed 2)
+  read `CONFIG` 3 after power-on where 1 is expected. The bench then released `rst_n` 20 `clk`
+  cycles after power-on, so the core left its reset at about 28 ns, before the ring node's reset
+  took effect at its `ring_clk` edge at 38 ns; at its 28 ns edge the ring node, still in its
+  power-up state, raised a request carrying a change, which the core drained and applied
+  (swizzle 1). The interface specification (section 9) now states the power-on order: `rst_n` is
+  released only after `ring_rst_n` has been sampled low at four rising edges of `ring_clk`. The
+  bench follows it, and no longer counts a falling clock edge at time 0 as a cycle (with the new
+  sequence that race failed every test from the all-ones and seed-1 starts at cycle 3).
+  `signoff run --only gatesim` with this bench passed all 12 items on the synthesized netlist of
+  run 51, a new build of the same RTL and flow, from the three random starts and all ones. No
+  final netlist has been simulated with it, so the row stays until a sign-off run of a layout.
 - electrical: one scan input, `u_core.u_collector.gen_operand[3].operand[62]$_DFF_P_/SI`, has a
   slew of 0.3219 ns at SS against 0.32 ns in both modes. The ECO repairs slew before its route, and
   the route left this net over.
@@ -141,14 +144,10 @@ checks, and prints its log when both are done.
 
 ## Open items
 
-- Power-on: the core can apply a configuration change that the ring node requests from its
-  power-up state before the ring node's reset takes effect (first item of the sign-off misses
-  above, `signoff`'s gatesim on run 50's synthesized netlist, seed 2). The core's `armed` flag does
-  not stop it, since the request was low while the core was in reset and rises after. The bench's
-  power-on sequence releases `rst_n` 20 `clk` cycles (25 ns) after both resets assert, before the
-  ring domain's synchronizer has put the ring node into reset. The interface specification states
-  no power-on order of the two resets. No test of the RTL bench shows it (its random initial states
-  did not give that request), and no RTL change or rule has been made for it.
+- Power-on: the block relies on the power-on order that the interface specification (section 9)
+  states. If `rst_n` is released before the ring node's reset has taken effect, a request that the
+  ring node raises from its power-up state can reach the running core and change its
+  configuration; the RTL has no guard against it, and run 50's gatesim miss above was such a case.
 - The ECO repairs slew before its route and does not time the routed result, so a net that its
   route changes can end over the limit: run 50 left one scan input at 0.3219 ns against 0.32 ns
   (second item of the sign-off misses above), which the flow's final report shows as well
@@ -234,10 +233,11 @@ checks, and prints its log when both are done.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
-- The four-state check runs on the RTL. On a Yosys netlist the ring domain's request flop stays
-  unknown until the ring reset takes effect, about 20 ns after the core reset in that testbench,
-  and X-pessimism spreads it. The core's `armed` flag does not discard such a request if it rises
-  after the core's reset has ended (the power-on item above).
+- The four-state check runs on the RTL only. On a Yosys netlist, with a testbench that released
+  the core reset before the ring reset took effect, the ring domain's request flop stayed unknown
+  after the core's reset had ended, and X-pessimism spread it. The testbench now follows the
+  power-on order of the interface specification (section 9); it has not been run on a netlist
+  since.
 - The flow targets keep a SHA-256 manifest of each stage's inputs (`scripts/stage_stamps.py`) and
   date a kept result up to date when its inputs are unchanged. In run 17's clone it stamped the 17
   stages through placement after each pull and reran only the stages whose inputs had changed.
