@@ -220,16 +220,12 @@ checks, and prints its log when both are done.
   mutants that drop a real load. With `scan_en` free the mutant is not equivalent, since an open
   clock gate loads an operand half from that row. An induction over the whole core was stopped at
   its 40-minute limit.
-- CI took 27 to 43 minutes on clean checkouts in earlier sessions (`bf69436`, `3203b4a`,
-  `5c1ac91`, and `eadb5bb` and `7629746` beside a routing run), and 1,068 to 1,248 s since
-  (`e2fc395`, `a984321`). It passed in 1,179 s on a clean clone of `756291d`, just under its
-  20-minute aim, in 1,256 s on `2694950`, just over it, and in 1,151 s on `d7322ae` beside a
-  routing run, in 1,022 s on `5d88ded` beside run 40, and in 1,060 s on `859d0b2`, in 1,135 s on `47c7338` beside run 44, in 1,182 s on `18f40a6` beside run 48, in 1,025 s on `4e9b39b` beside run 50's synthesis and placement, and in 1,288 s on `7cea7d1` beside run 50's second ECO and in 1,308 s on `8cfd513` beside its third, both over the 20-minute aim, after a run on `3998c9a` failed `signoff`'s early constrained check on the
-  scan budgets' false paths (1,031 s). Timing- and routability-driven global placement is its
-  longest step. The ring test's million discarded writebacks add 7 s on the RTL, and in
-  `signoff`'s gate-level check 52 s a run on the synthesized netlist and about 590 s on the
-  clock-tree netlist, which took that check to 32 minutes with 2 threads. In run 19 (`-j 8`,
-  routed netlist) it ended 1,498 s after the run began.
+- CI passed in 947 s on a clean clone of `5411ce0` beside run 51's clock tree and global route,
+  and in 1,308 s on `8cfd513` beside run 50's third ECO, over its 20-minute aim; its time depends
+  on what runs beside it. Timing- and routability-driven global placement is its longest step.
+- The ring test's million discarded writebacks add 7 s on the RTL. `signoff`'s gatesim check,
+  which runs each test on the synthesized and the final netlist from four starts, took 1,338 s
+  with `-j 8` in run 50.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
