@@ -109,7 +109,11 @@ proc crf_final_swap {} {
                has no faster threshold twin"
       }
       set twin ${stem}[dict get $faster $vt]
-      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set twin_master [[ord::get_db] findMaster $twin]
+      if {$twin_master eq "NULL"} {
+        error "final_swap.tcl: $pin is over its slew limit, and the library has no $twin               for its driver $name"
+      }
+      $inst swapMaster $twin_master
       puts "final_swap: $name $master to $twin, for $pin"
       lappend done $name
       incr swaps
