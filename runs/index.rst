@@ -202,6 +202,11 @@ included. A dash means that the stage did not reach that figure.
                              FAIL:
                              gatesim,
                              slew)
+   51    cb1a2bd   base      5_2 route   +70.0      0         +10.0     0         0       21,058
+                             (GRT
+                             repair;
+                             stopped in
+                             the ECO)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -345,3 +350,7 @@ Records:
   then ran on the clone checked out at ``9d10e49``. The 6_final row gives ``signoff``'s slack
   figures and the final report's area; DRC is the ECO router's count. SIGNOFF FAIL on gatesim
   (power-on on the synthesized netlist) and electrical (one pin's slew).
+- Run 51: floorplan-candidates.rst, section 37. ``make flow`` in a clean clone of ``e8832ea``
+  (RTL ``cb1a2bd``) from an empty build on a new machine at the pinned 8 threads. Every figure
+  that it reached equals run 50's, the route's count after each iteration and the ECO's probes
+  included; it was stopped in the ECO's own route, with no final database.
