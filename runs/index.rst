@@ -206,7 +206,8 @@ included. A dash means that the stage did not reach that figure.
                              (GRT
                              repair;
                              stopped in
-                             the ECO)
+                             the final
+                             report)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -353,4 +354,5 @@ Records:
 - Run 51: floorplan-candidates.rst, section 37. ``make flow`` in a clean clone of ``e8832ea``
   (RTL ``cb1a2bd``) from an empty build on a new machine at the pinned 8 threads. Every figure
   that it reached equals run 50's, the route's count after each iteration and the ECO's probes
-  included; it was stopped in the ECO's own route, with no final database.
+  included, and the ECO ran through with its route's counts; it was stopped in the final report,
+  with no final database.

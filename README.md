@@ -45,9 +45,10 @@ every build. The last signed-off release is 1.1 (`c16c8d9`, runs 48 and 49), of 
 
 Run 51, `make flow` in a clean clone of `e8832ea` on a new machine at the pinned 8 threads, is the
 same RTL and flow with the final report's slew repair. It repeated every figure of run 50 that it
-reached, through the route and the ECO's probes, and was stopped in the ECO's own route
-(`runs/floorplan-candidates.rst`, section 37): it has no final database, views or sign-off run, and
-no figure below is its.
+reached, through the route and the ECO (its route at zero violations after 12 iterations); the
+final report's slew repair made one threshold swap and left no pin over its slew limit. It was
+stopped in the rest of the final report (`runs/floorplan-candidates.rst`, section 37): it has no final
+database, views or sign-off run, and no figure below is its.
 
 The outline is the one that the 48% derivation gave: a die of 242.136 by 120.960 um (29,288.8
 um2) and a core of 239.976 by 118.800 um. The flow uses the paired column plan (columns A and B at
@@ -160,8 +161,8 @@ checks, and prints its log when both are done.
   (321.88 ps). The final report now first swaps the driver of each pin over its slew limit to its
   faster threshold twin, which keeps every wire (`flow/final_swap.tcl`). Run outside the flow on
   run 50's filled database, it made one swap (`u_core.u_export_buffer.exp_data[462]`, SDFHx1 from
-  L to SL) and left no pin over; it has not yet run as a flow stage, and no sign-off run has
-  judged its result.
+  L to SL) and left no pin over, and in run 51's final report it made the same swap with the same
+  outcome. No sign-off run has judged its result.
 - The ECO's router stops with DRT-1231 (a pin without access point) on nets that the ECO does not
   change: at `u_core.u_wb_buffer.gen_payload[0].row[155]$_DFF_P_/SE`
   (`scan_en_tree_0_0_3_2_2_net`) in runs 42, 43, 44, 47 and 48, and at
