@@ -1,16 +1,20 @@
 # ============================================================================
-# final_swap.tcl: Quinebaug-CRF slew repair on the routed database
+# final_swap.tcl: Quinebaug-CRF electrical check and slew repair, routed
+#                 database
 # ============================================================================
 # Sourced by ORFS's final report ahead of its own writes and extraction
 # (PRE_FINAL_REPORT_TCL, which the top Makefile sets), on the filled,
-# routed database. The ECO (eco.tcl) repairs slew before its own route, and
-# that route can leave a net over the limit: run 50 left one scan input at
-# 321.88 ps against 320 ps. Here the routed wires are extracted in a session
-# of their own, and each cell that drives a pin over its slew limit takes its
-# faster threshold twin (R to L to SL). A twin has the same footprint and
-# pins, so every wire stays and nothing needs routing again. The final
-# report then extracts and times the result as before. A pin that is still
-# over once its driver is SLVT, or whose driver has no twin, stops the stage.
+# routed database. The ECO (eco.tcl) repairs slew, capacitance and fanout
+# before its own route, and that route changes wires: run 50's left one scan
+# input at 321.88 ps against 320 ps. Here the routed wires are extracted in a
+# session of their own and every net of the design is judged against its
+# max slew, max capacitance and max fanout limits at every corner. Each cell
+# that drives a pin over its slew limit takes its faster threshold twin (R to
+# L to SL). A twin has the same footprint and pins, so every wire stays and
+# nothing needs routing again. The final report then extracts and times the
+# result as before. A pin over its capacitance or fanout limit, a pin still
+# over its slew limit once its driver is SLVT, or one whose driver has no
+# twin, stops the stage.
 
 # ----------------------------------------------------------------------------
 # Extraction session
@@ -26,24 +30,34 @@ if {[info exists ::env(CRF_EXTRACT_DB)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Slew misses on the extracted wires
+# Electrical misses on the extracted wires
 # ----------------------------------------------------------------------------
-# Pins over their max slew limit at any corner, from the timer's own report.
-proc crf_final_slew_pins {} {
+# Pins over their max slew, max capacitance or max fanout limit at any
+# corner, from the timer's own report, as a dict from the check (slew,
+# capacitance, fanout) to its pins. A line that is neither a section title,
+# a column head, a rule nor a pin of a section stops the stage.
+proc crf_final_electrical {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
-  set pins {}
+  set misses [dict create slew {} capacitance {} fanout {}]
+  set check {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      if {$pin ni $pins} {
-        lappend pins $pin
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> name]} {
+      set check $name
+    } elseif {[regexp {^\s*$} $line] || [regexp {^-+$} $line]
+              || [regexp {^Pin\s+Limit\s+\S+\s+Slack\s*$} $line]} {
+      continue
+    } elseif {$check ne {}
+              && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      if {$pin ni [dict get $misses $check]} {
+        dict lappend misses $check $pin
       }
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "final_swap.tcl: unread line of the slew report: $line"
+    } else {
+      error "final_swap.tcl: unread line of the electrical report: $line"
     }
   }
-  return $pins
+  return $misses
 }
 
 # The instance that drives the net on a pin named as the timer reports it.
@@ -91,8 +105,19 @@ proc crf_final_swap {} {
   set faster {R L L SL}
   set swaps 0
   for {set round 1} {1} {incr round} {
-    set pins [crf_final_slew_pins]
-    puts "final_swap: round $round, [llength $pins] pins over their slew limit: $pins"
+    set misses [crf_final_electrical]
+    # A threshold twin has the driver's pins, so it cannot mend a load over
+    # the capacitance limit or a fanout; those would need new wires.
+    foreach check {capacitance fanout} {
+      set over [dict get $misses $check]
+      if {[llength $over]} {
+        error "final_swap.tcl: [llength $over] pins over their max $check limit\
+               on the routed wires, which a threshold swap does not mend: $over"
+      }
+    }
+    set pins [dict get $misses slew]
+    puts "final_swap: round $round, no pin over its capacitance or fanout limit,\
+          [llength $pins] pins over their slew limit: $pins"
     if {![llength $pins]} {
       break
     }
@@ -111,7 +136,8 @@ proc crf_final_swap {} {
       set twin ${stem}[dict get $faster $vt]
       set twin_master [[ord::get_db] findMaster $twin]
       if {$twin_master eq "NULL"} {
-        error "final_swap.tcl: $pin is over its slew limit, and the library has no $twin               for its driver $name"
+        error "final_swap.tcl: $pin is over its slew limit, and the library has no $twin\
+               for its driver $name"
       }
       $inst swapMaster $twin_master
       puts "final_swap: $name $master to $twin, for $pin"

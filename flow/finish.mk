@@ -3,7 +3,8 @@
 # ============================================================================
 # route.mk includes this file. The final report first repairs the slew misses
 # that the ECO's route left, by threshold swaps that keep every wire
-# (final_swap.tcl).
+# (final_swap.tcl), after judging every net against its max slew, capacitance
+# and fanout limits.
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_swap.tcl
 
