@@ -34,8 +34,9 @@ if {[info exists ::env(CRF_EXTRACT_DB)]} {
 # ----------------------------------------------------------------------------
 # Pins over their max slew, max capacitance or max fanout limit at any
 # corner, from the timer's own report, as a dict from the check (slew,
-# capacitance, fanout) to its pins. A line that is neither a section title,
-# a column head, a rule nor a pin of a section stops the stage.
+# capacitance, fanout) to its pins. The fanout section prints no slack. A
+# line that is neither a section title, a column head, a rule nor a pin of a
+# section stops the stage.
 proc crf_final_electrical {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -49,7 +50,7 @@ proc crf_final_electrical {} {
               || [regexp {^Pin\s+Limit\s+\S+\s+Slack\s*$} $line]} {
       continue
     } elseif {$check ne {}
-              && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+              && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+\s+)?\(VIOLATED\)$} $line -> pin]} {
       if {$pin ni [dict get $misses $check]} {
         dict lappend misses $check $pin
       }
@@ -112,7 +113,8 @@ proc crf_final_swap {} {
       set over [dict get $misses $check]
       if {[llength $over]} {
         error "final_swap.tcl: [llength $over] pins over their max $check limit\
-               on the routed wires, which a threshold swap does not mend: $over"
+               on the routed wires, which a threshold swap does not mend; the\
+               first [expr {min(20, [llength $over])}]: [lrange $over 0 19]"
       }
     }
     set pins [dict get $misses slew]
