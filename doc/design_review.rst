@@ -350,3 +350,22 @@ databases (no new run):
 Run 49 (section 35 of the same record) is ``make signoff`` from a clean checkout of ``c16c8d9``
 (``v1.1``): SIGNOFF PASS, every own check passing, with run 48's outputs and figures. It settles
 what F1 to F9 left to a single clean run.
+
+Run 51 (section 37 of the same record) is the layout of the RTL that mends the aged-writeback
+priority and ``inst_ready`` after a one-sample core reset (``cb1a2bd``), built from an empty build
+at the pinned 8 threads. ``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean checkout of
+``48cbf86`` gave SIGNOFF PASS with every own check passing, and the release run on its database
+passed too (release 1.2):
+
+- F5: the collector to lane result skew is 46.6 ps routed before the ECO, 16.1 ps after its 86
+  threshold swaps on the extracted clock, and 17.8 ps in the clock check after the ECO's route
+  (limit 20 ps).
+- F6: the ECO router's first probe stopped with DRT-1231 at
+  ``u_core.u_merge.gen_half[0].last_half[2]$_DFF_P_/D``, a pin that ``scripts/access_trace.py``
+  does not list; the second probe and the ECO's route ran through to zero violations. That stop
+  is not traced.
+- The final report now judges every net of the extracted routed database against its max slew,
+  capacitance and fanout limits and swaps the driver of each pin over its slew limit to its faster
+  threshold twin; in run 51 one driver, after which no pin is over (worst slew 318.0 ps at SS).
+- The final netlist passes every bench test from random and all-ones initial states, with the
+  power-on order of the interface specification (section 9).

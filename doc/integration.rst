@@ -16,16 +16,14 @@ load-store and ray-intersection unit on the south edge, and the shared-memory re
 register ring enter on the west edge and leave on the east edge. The ports and their behaviour are
 specified in the interface specification, and the budgets in the specification (section 9).
 
-The figures below come from run 50, ``make signoff`` of the committed flow with the paired column
-plan, of the present RTL, routed to zero violations and repaired by the scripted ECO on the routed
-database, which also swaps the EX branch's clock buffers to their threshold twins (runs record of
-the floorplan candidates, section 36). Every own check passes on it. Sign-off's verdict on it is
-SIGNOFF FAIL on two checks, which stand open (README): a configuration change requested by the
-ring node from its power-up state, applied by the core at power-on on the synthesized netlist with
-a bench that released the core reset before the ring reset took effect (the power-on order of
-section 3 now forbids that), and one scan input's slew of 0.3219 ns against 0.32 ns. The macro is therefore not signed off. The
-views in ``views/`` are run 50's, and the pin tables of section 1 are read from its abstract,
-which has the same pins as run 40's. Where a figure was not measured, the text says so.
+The figures below are those of release 1.2, signed off in run 51: ``make signoff`` of the
+committed flow with the paired column plan, routed to zero violations, repaired by the scripted
+ECO on the routed database, which also swaps the EX branch's clock buffers to their threshold
+twins, and judged again for slew, capacitance and fanout on the extracted wires of the final
+report (runs record of the floorplan candidates, section 37). ``signoff run`` and its release run
+give SIGNOFF PASS on it, and every own check passes. The views in ``views/`` are run 51's, and
+the pin tables of section 1 are read from its abstract. Where a figure was not measured, the text
+says so.
 
 1 Abutment
 ==========
@@ -37,8 +35,7 @@ of the last instance return to them. A ring slot that carries no word must enter
 ``ring_in_valid`` low.
 
 All pin offsets below are pin centres in um from the macro's south-west corner, read from the
-LEF abstract by ``scripts/pin_tables.py``. The west, east and north pins are where run 19 put
-them. The south pins moved with the paired column plan, which puts both thread halves of the
+LEF abstract by ``scripts/pin_tables.py``. The paired column plan puts both thread halves of the
 export and writeback data under the one logic region between columns B and C.
 
 1.1 West and east pins
@@ -123,17 +120,17 @@ run north to south. They are listed below.
 Every strap runs the full height of the macro, except five of each net over the writeback pin
 field (VDD at x 90.520, 101.400, 123.160, 134.040 and 144.920 um, each VSS strap 0.672 um west of
 its VDD strap), which start 2.232 um above the south edge, so that the writeback pins' wires can
-leave on M7, as run 50's abstract shows.
+leave on M7, as the abstract shows.
 
 The chip's M8 straps must cross the macro and land on every M7 strap of both nets, fed from its M9
 grid. The static IR drop budget of 3% per rail is shared between the levels. The macro keeps 2%
 (12.6 mV at 0.63 V) at SS with each SRAM taken at 2 mW, and the chip's M8 and M9 grid keeps the
 remaining 1% (6.3 mV). The macro's figure takes every M7 strap as an ideal supply over its whole
 length, so the 6.3 mV holds from the chip's supply to any point of these pins. At the power of
-section 5 (50.4 mW in run 50) an instance draws 80 mA at 0.63 V.
+section 5 (50.2 mW) an instance draws 80 mA at 0.63 V.
 
-In run 50, as in runs 44 and 48, sign-off's IR check measured 8.7 mV (1.38%) on the worse rail inside the macro, at the
-power of section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
+Sign-off's IR check measures 8.7 mV (1.38%) on the worse rail inside the macro, at the power of
+section 5 and with ideal supplies on the 61 M7 pin shapes of each net.
 
 2 Clocks
 ========
@@ -148,17 +145,17 @@ at their pins.
 ---------------------------------
 
 The specification allows an insertion delay of at most 350 ps and a skew of 80 ps at SS, with
-registers on port paths within 30 ps of the mean arrival. On ``clk``, run 50's clock check with
+registers on port paths within 30 ps of the mean arrival. On ``clk``, run 51's clock check with
 extracted parasitics reads 349.1 ps of insertion, 74.3 ps of skew with the SRAM clock pins, and
 port registers up to 28.0 ps from the mean of 323.9 ps. ``ring_clk`` reads 269.2 ps, 5.2 ps and
 2.7 ps.
 
-The registers of the west-east links were timed on run 50's netlist and extracted parasitics
+The registers of the west-east links were timed on run 51's netlist and extracted parasitics
 with the functional constraints, one corner in a session (``make link-arrivals``). Their clock
 arrivals from the pin are listed below. The latest arrival includes the 5% late derate and the
 earliest the 5% early derate.
 
-.. table:: Clock arrival at the link registers, run 50 (ps)
+.. table:: Clock arrival at the link registers, run 51 (ps)
 
    ================================== ======= ================ ================ ================
    Registers                          Count   Latest at SS     Latest at FF     Earliest at FF
@@ -179,13 +176,13 @@ much, and the row check below includes that difference.
 -------------
 
 Each corner has a late view for setup (``crf_SS.lib``) and an early view for hold
-(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 50 every arc of
+(``crf_SS_early.lib``), and a chip timer must read them the same way. In run 51 every arc of
 both views lies within 0.3 ps of the macro's extracted timing at SS, TT and FF (view check, limit
 10 ps). The row check joins two instances east to west, drives both clock pins from one port with
 no wire between them, and times every link with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. Its worst slack on each link is listed below.
 
-.. table:: Two abutted instances timed with run 50's views (ps)
+.. table:: Two abutted instances timed with run 51's views (ps)
 
    ====================== ===== ============ =========== ============ ===========
    Link                   Bits  Setup, SS    Hold, SS    Setup, FF    Hold, FF
@@ -282,10 +279,10 @@ The load-store and ray-intersection unit on the south edge must follow these rul
 ======
 
 Scan is full, with eight chains on ``clk`` and one on ``ring_clk``, each stitched by placement
-within its clock domain. The chains of run 50 are listed
-below, as the scan shift simulation of its routed netlist traced and measured them.
+within its clock domain. The chains of run 51 are listed below, as the scan shift simulation of
+its routed netlist traced and measured them.
 
-.. table:: Scan chains, run 50
+.. table:: Scan chains, run 51
 
    ========= ============ ========= ===============================================
    Chain     Clock        Flops     Output
@@ -305,28 +302,29 @@ clock gates are open while ``scan_en`` is high, and the reset pins act directly 
 shift simulation held both resets high. The port budgets in shift mode are the functional shares
 of the 10 ns period: 3.5 ns west and east, 4.5 ns north (``scan_in`` and ``scan_out`` included)
 and 5.0 ns south, from the mean clock arrival, with 0 ns minimum delays. In functional use
-``scan_en`` and ``scan_mode`` are low. In run 50, shift mode meets setup at every corner (654.9 ps
+``scan_en`` and ``scan_mode`` are low. In run 51, shift mode meets setup at every corner (654.9 ps
 at SS) and hold at every corner (+8.8 ps at FF, the same figure as the functional mode).
 
 5 Power
 =======
 
-Sign-off's power check reports 50.4 mW at SS in run 50, on the routed netlist with extracted
-parasitics and the activity of the testbench's sustained workload over 6,864 ns (345.6 nJ). The
+Sign-off's power check reports 50.2 mW at SS in run 51, on the routed netlist with extracted
+parasitics and the activity of the testbench's sustained workload over 6,924 ns (347.4 nJ). The
 SRAMs' views are typical only, so their share is an estimate. The check also adds the 2 mW that
 the IR budget takes for each SRAM to the power of its view. The parts are listed below.
 
-.. table:: Power on the workload at SS, run 50
+.. table:: Power on the workload at SS, run 51
 
    ========================================== ========= ==========================================
    Part                                       mW        Source
    ========================================== ========= ==========================================
    Clock network                              3.2       standard cells, SS views
    Registers                                  4.1       standard cells, SS views
-   Combinational cells                        8.3       standard cells, SS views
-   SRAMs, eight                               18.8      their views, 2.35 mW each (estimate)
+   Combinational cells                        8.2       standard cells, SS views
+   SRAMs, eight                               18.8      their views, 2.34 mW each (estimate)
    SRAM allowance, 2 mW each                  16.0      added by the sign-off configuration
-   Total                                      50.4      the parts, rounded, add up to 50.4
+   Total                                      50.2      50.17 unrounded; the rounded parts add up
+                                                        to 50.3
    ========================================== ========= ==========================================
 
 The SRAMs' share is therefore 18.8 mW by their views, or 34.8 mW with the allowance that the
@@ -362,25 +360,23 @@ below.
 ``make view-check`` compares each Liberty view with the macro's extracted timing, and
 ``make row-check`` times the two-instance row of section 2.2. ``make publish-views`` copies the LEF
 abstract and the six Liberty views to ``views/``, and ``signoff`` confirms that a build gives the
-committed ones again. The times of run 50, at the pinned 8 threads, are listed below, read from
-its stage logs and file times. Its ECO stage ran a third time from its routed database (runs
-record of the floorplan candidates, section 36); the figure is that run's.
+committed ones again. The times of run 51, at the pinned 8 threads, are listed below, read from
+its stage logs and file times. ``signoff run`` ran with ``-j 6``.
 
-.. table:: Build times, run 50
+.. table:: Build times, run 51
 
    ======================================================= ==================
    Step                                                    Time
    ======================================================= ==================
-   Synthesis                                               2 min
-   Floorplan, placement and clock tree                     24 min
-   Global route and its repair                             17 min
-   Detailed route                                          3 h 56 min
-   ECO on the routed database, with two probe routes and   1 h 45 min
+   Synthesis                                               1 min 24 s
+   Floorplan, placement and clock tree                     21 min 14 s
+   Global route and its repair                             15 min 39 s
+   Detailed route                                          3 h 15 min 52 s
+   ECO on the routed database, with two probe routes and   1 h 54 min 32 s
    its own route
-   Fill, final report and GDS                              6 min
-   ``make views`` (SS, TT, FF and abstract)                12 min
-   ``signoff run``, with the own checks beside it          23 min
+   Fill, final report and GDS                              8 min 30 s
+   ``make views`` (SS, TT, FF and abstract, in sequence)   15 min 40 s
+   ``signoff run``, with the own checks beside it          28 min 37 s
    ======================================================= ==================
 
-These add up to 7 h 5 min for a ``make signoff`` from an empty build. Runs 48 and 49 took 4 h 20
-min and 5 h 20 min, with detailed routes of 2 h 11 min and 2 h 28 min.
+These add up to 6 h 41 min for a ``make signoff`` from an empty build.

@@ -233,7 +233,7 @@ each leaf driver, and each buffer whose whole subtree ends at such leaves, large
 takes the faster twin when its subtree arrives late and the slower one when it arrives early. A
 twin has the same footprint and pins, so the routed wires stay. A leaf that is still early by at
 least half a buffer's delay then gets a copy of its driver in front of the driver, which loads
-the parent net as the driver did. Routed, before the ECO, run 50 reads 46.6 ps between the
+the parent net as the driver did. Routed, before the ECO, run 51 reads 46.6 ps between the
 collector and lane result registers; 86 swaps in six rounds take it to 16.1 ps on the extracted
 clock, no copy is made, and after the ECO's route the clock check reads 349.1 ps of insertion,
 74.3 ps of skew, port registers within 28.0 ps of the mean at SS, and 17.8 ps between the

@@ -204,10 +204,12 @@ included. A dash means that the stage did not reach that figure.
                              slew)
    51    cb1a2bd   base      5_2 route   +70.0      0         +10.0     0         0       21,058
                              (GRT
-                             repair;
-                             stopped in
-                             the final
-                             report)
+                             repair)
+   51    cb1a2bd   base      6_final     +18.5      0         +8.8      0         0       21,103
+                             (signoff
+                             PASS,
+                             release
+                             1.2)
    ===== ========= ========= =========== ========== ========= ========= ========= ======= ==========
 
 Records:
@@ -354,5 +356,9 @@ Records:
 - Run 51: floorplan-candidates.rst, section 37. ``make flow`` in a clean clone of ``e8832ea``
   (RTL ``cb1a2bd``) from an empty build on a new machine at the pinned 8 threads. Every figure
   that it reached equals run 50's, the route's count after each iteration and the ECO's probes
-  included, and the ECO ran through with its route's counts; it was stopped in the final report,
-  with no final database.
+  included, and the ECO ran through with its route's counts. Its final report, views and sign-off
+  ran later in the same clone from the kept databases, at later commits whose stage manifests
+  found every earlier stage's inputs unchanged: ``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a
+  clean checkout of ``48cbf86`` and the release run on its database gave SIGNOFF PASS (release
+  1.2). The 6_final row gives ``signoff``'s slack figures and the final report's area; DRC is the
+  ECO router's count.

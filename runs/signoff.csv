@@ -1,6 +1,6 @@
 name,figure,value
 crf,bench_compact_issue_interval_pct,100
-crf,bench_cycles,5475
+crf,bench_cycles,5523
 crf,bench_full_issue_interval_pct,100
 crf,cell_area_um2,8601.92
 crf,core_area_um2,28509.1
@@ -10,7 +10,7 @@ crf,exceptions,20
 crf,hold_slack_ns,0.008801
 crf,max_delays_ns,1.25
 crf,period_ns,1.25
-crf,power_mw,50.3517
+crf,power_mw,50.173
 crf,setup_slack_ns,0.018459
 crf,synth_cells,51749
 crf,timed_endpoints,49876
