@@ -188,7 +188,7 @@ These hold for release 1.2. The run records in `runs/` give the traces and runs 
 - CI aims at 20 minutes; its time depends on what runs beside it (1,076 s on a clean clone of `48cbf86` beside the release run). Timing- and
   routability-driven global placement is its longest step.
 - `signoff`'s gatesim check, which runs each test on the synthesized and the final netlist from
-  four starts, took 2,007 s with `-j 6` in run 51.
+  four starts, took 1,704 s with `-j 6` in run 51's signed-off `make signoff`.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
   behind a clock gate: OpenSTA passes no clock edge through an ICG whose scan enable is held at 1.
   Each is listed with its launching register, and `signoff` times them in its own run.
