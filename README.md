@@ -185,8 +185,9 @@ These hold for release 1.2. The run records in `runs/` give the traces and runs 
   mutants that drop a real load. With `scan_en` free the mutant is not equivalent, since an open
   clock gate loads an operand half from that row. An induction over the whole core was stopped at
   its 40-minute limit.
-- CI aims at 20 minutes; its time depends on what runs beside it (1,076 s on a clean clone of `48cbf86` beside the release run). Timing- and
-  routability-driven global placement is its longest step.
+- CI aims at 20 minutes, and its time depends on what runs beside it: 1,022 s alone on a clean
+  clone of `fb76281`, 1,076 s on `48cbf86` beside the release run. Timing- and routability-driven
+  global placement is its longest step.
 - `signoff`'s gatesim check, which runs each test on the synthesized and the final netlist from
   four starts, took 1,704 s with `-j 6` in run 51's signed-off `make signoff`.
 - The shift-mode CI report waives 11,072 endpoints that it finds unconstrained, each launched from
