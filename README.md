@@ -19,7 +19,9 @@ views in `views/` and the figures below are run 51's, of the RTL of `cb1a2bd`.
 Run 51 built every flow stage from an empty build in a clean clone, at the pinned 8 threads: the
 stages up to fill at `e8832ea` and the final report at `13f1ef6`. At the signed-off commit the
 stage manifests (`scripts/stage_stamps.py`) found the inputs of every stage unchanged, so `make
-signoff` kept them and took the GDS, the views and every check there. The design routes to zero violations. The ECO on the routed database swaps 86 clock
+signoff` kept them and took the GDS, the views and every check there. A second clean clone, of
+`292d264`, rebuilt synthesis through global route and its repair byte for byte equal to run 51;
+its detailed route, ECO and final report were not rebuilt. The design routes to zero violations. The ECO on the routed database swaps 86 clock
 buffers of the EX branch to their threshold twins, repairs the setup, hold and slew misses that it
 sees on its own extraction, and routes its changes to zero violations. The final report then
 extracts the routed wires, judges every net against its max slew, capacitance and fanout limits
